@@ -1,0 +1,191 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. Findings R1 to R14 come from the
+review of the first plan and S1 to S4 from the review of the plan with those
+fixes in. Every fix below is part of the *Dereverberator specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The P update ``(P - k u^H) / lambda`` needed a multiply after the
+       accumulator, which the lane lacked. Two passes per element made 613
+       operations a band, 205 cycles on three lanes and 307 on two, which
+       misses 10,000 cycles a frame with back-to-back frames.
+     - serious
+     - A scaling stage (two multipliers) after each lane's accumulator, and
+       multipliers and an adder of the gain unit's own for ``Re(x^H u)``.
+       477 operations, 159 cycles on three lanes and 239 on two.
+     - Schedule generator's cycle counts for 2, 3 and 4 lanes. ``workload``
+       with back-to-back frames, ``frame_cycles`` and ``band_cycles``.
+   * - R2
+     - With the gain path of band b overlapping ``P x`` of band b+1, single
+       ``e`` and ``lamL`` registers are overwritten before band b's G update
+       and output use them. Every tap and output would be wrong.
+     - serious
+     - ``e``, ``y`` and ``lamL`` double-buffered by band parity, like ``x``
+       and ``u``.
+     - Bit-exact comparison with the model in every run, at each lane count
+       that the testbench builds.
+   * - R3
+     - The history bank has one port. A burst input writes a word every
+       other cycle while a band reads nine words, so accesses meet in the
+       first 128 cycles of every frame.
+     - serious
+     - Reads on even cycles, framer writes on odd cycles (at most one word per
+       two beats).
+     - ``workload`` at one beat a cycle and ``stalls`` with random valid
+       gaps, bit-exact.
+   * - R4
+     - With a clamp on the diagonal alone, the unexcited block grows by
+       ``1/lambda`` a frame when the far pair drops. Off-diagonals pass the
+       clamp within about 11 frames, P becomes indefinite, and on return
+       ``a < 0`` corrupts the band until a reset.
+     - serious
+     - Growth hold, in which held elements are updated with scale 1 in place
+       of ``1/lambda``. Per row since S1, with threshold H since S4.
+     - ``farpair``. Testbench assertions ``a >= lamL > 0`` and
+       ``|P_ij| <= C`` on every update. The model's own checks.
+   * - R5
+     - With ``fabric_rst_n`` released through a two-stage synchronizer, the
+       slave shows ``ahb_hreadyout`` high while still in reset, so a transfer
+       in the first cycle completes OKAY and is lost.
+     - serious
+     - ``fabric_rst_n`` released synchronously to ``fabric_clk`` and taken
+       directly by the AHB-Lite registers, with recovery and removal timed
+       from the port.
+     - ``resets``, a write and a read in the first cycle after each fabric
+       reset. Placed and routed timing of recovery and removal.
+   * - R6
+     - A reset of one domain during a four-phase handshake strands the other
+       half, which gives a repeated frame done (a spurious interrupt) or a
+       hung handshake. A core reset alone also loses the configuration held
+       in the fabric.
+     - serious
+     - Each reset synchronized into the other domain, clearing both ends of
+       every crossing. Configuration sent again after each reset. Minimum
+       reset lengths derived with both clocks running.
+     - ``resets``, each reset alone and both together at the minimum length,
+       from a random start state, in each cycle of both handshakes, then an
+       access in the first cycle after each.
+   * - R7
+     - An early ``tlast`` either deadlocks the framer against the overwrite
+       rule or shifts every later frame, so band 0 adapts another band's
+       state. A missing ``tlast`` writes beat 128 into the next slot.
+     - serious
+     - A frame ends at beat 127 or at ``tlast``. Missing samples are zero,
+       beats after a missing ``tlast`` are dropped up to the next ``tlast``,
+       and an error bit is set.
+     - ``framing``, ``tlast`` on beats 0, 59 and 126 and a frame without it,
+       each followed by good frames compared bit-exact.
+   * - R8
+     - Ranges of (0, 1] and > 0 accept values that flush to zero or give a
+       ``1/lambda`` near 8.5e37, so one write saturates P in every band.
+     - serious
+     - Forgetting factor only normal in [0.5, 1], floor only in
+       [2^-60, 4], other writes rejected with a status bit. ``frecip(0)`` is
+       the largest finite value.
+     - ``regs``, writes of 0, a subnormal, a negative value, NaN, infinity,
+       0.49 and 1.01 rejected and flagged with the old value in use.
+   * - R9
+     - The outline was sized from 1.9 mm2 of cells without scan flip-flops
+       and scaling stages. About 2.3 mm2 gives 73% utilization, and two
+       220 um channels carry about 850 crossing wires at three lanes (77% of
+       their tracks) and 114% at four.
+     - serious
+     - Outline from the netlist with scan flip-flops (about 6.2 mm2,
+       2,950 x 2,100 um, channels about 300 um). Bank map keeps crossbar
+       traffic within a band.
+     - Placement and global route records in ``runs/`` with utilization,
+       overflow at the channel mouths and the crossing count.
+   * - R10
+     - A row-order reduction is a chain of 16 dependent adds, so the gain
+       path takes 62 to 98 cycles and the last band's path is never hidden.
+     - minor
+     - Four interleaved partial sums combined in a fixed order, independent
+       of the lane count. Gain path about 60 cycles.
+     - Schedule generator's cycle counts. ``frame_cycles`` and
+       ``band_cycles`` in ``workload``.
+   * - R11
+     - A band reset done as writes costs at least 16 cycles of 210, and
+       clearing history erases input of the next frame already written.
+     - minor
+     - No writes. A reset-pending band takes ``p0 I`` and 0 as operands and
+       its update rewrites all its words. History is never cleared.
+     - ``bandreset``, one band and all 32 in mid-traffic, with
+       ``band_cycles`` within its bound.
+   * - R12
+     - SRAM hold is up to about 1.4 ns at the slow corner and 0.65 ns at the
+       fast corner. Padding every pin would take 900 to 1,800 delay cells.
+     - minor
+     - SRAM clock pins arrive a designed offset ahead of their registers.
+       The rest is padded with approved delay cells in the pin strip, counted
+       in the cell budget.
+     - Placed and routed timing at both corners, with hold at the SRAM pins
+       listed in ``runs/``.
+   * - R13
+     - A four-lane exception for the accumulation loop was void, because 18
+       sums over four lanes leave lanes with four sums.
+     - minor
+     - Accumulation adder latency at most four cycles (it is three).
+     - Schedule generator's conflict proof at 4 lanes.
+   * - R14
+     - The output of band b leaves during band b+1, so a stalled output
+       stream could stop the schedule in mid-band.
+     - minor
+     - The schedule stops only at a band boundary, and a band starts only
+       with room for its words in the output FIFO.
+     - ``stalls``, random ``m_axis_tready`` stalls compared bit-exact.
+   * - S1
+     - With one hold flag per band, the far rows' diagonal grows by
+       ``1/lambda`` a frame while the far pair is silent and reaches
+       ``lambda * C`` after about 6,900 frames at 0.998. The flag never
+       clears, so the near rows are scaled by 1 too, their P shrinks as 1/n
+       and the predictor stops tracking.
+     - serious
+     - One hold flag per row. ``P_ij`` is scaled by ``1/lambda`` only if
+       neither row i nor row j is on hold, which only adds a positive
+       semidefinite block.
+     - ``farpair``, near rows tracking and outputs bit-exact. The model's own
+       checks.
+   * - S2
+     - With ``lambda = 1``, ``floor = 2^-60`` and one sample of 0.5 on
+       channel 0 followed by zeros, ``a = 2^-60 + 0.25`` rounds to 0.25,
+       ``r = 4``, ``k = 2`` and the diagonal becomes ``1 - 2 * 0.5 = 0``. The
+       tap freezes until a band reset while the planned assertions pass.
+     - serious
+     - Diagonal kept at or above D = 2^-20 when written. ``Re(x^H u)``
+       clamped at 0, so ``a >= lamL``.
+     - ``singular``, with the assertion that every diagonal element is at
+       least D. The model's own checks.
+   * - S3
+     - A fabric reset alone leaves the core with a stale or corrupted
+       configuration. Registers that reset while the core samples them can
+       mix old and new bits (0x3F7F7CEE and 0x3F800000 give 0x3FFF7CEE,
+       1.996), and a second write during the handshake does the same. RTL
+       simulation has no skew between bits, so it passes.
+     - serious
+     - Configuration sent from a transfer register without reset, frozen from
+       request to acknowledge. Sent again after either reset and after any
+       write made during a transfer.
+     - ``resets`` and ``regs``, configuration after each reset and after
+       writes during a transfer. The crossing structure is judged by the
+       clock-domain crossing check at sign-off.
+   * - S4
+     - Lowering the forgetting factor takes P past C. With the flag decided
+       at ``lambda = 0.99``, an element of 0.98 C is below ``lambda * C``.
+       Then 0.5 is written and the next update writes 1.96 C.
+     - serious
+     - The diagonal is compared with H = C/2, the smallest legal
+       ``lambda * C``.
+     - ``lambdastep``, with ``|P_ij| <= C`` asserted on every update. The
+       model's own checks.

@@ -1,0 +1,736 @@
+=============================
+Dereverberator specification
+=============================
+
+The dereverberator removes late reverberation from four microphone channels in
+32 subbands. The analysis filter bank delivers one frame of 32 complex samples
+per channel every 16 samples of 32 kHz audio, so a frame arrives every 500 us,
+which is 64,000 cycles of the 128 MHz core clock. For every band and frame the
+block runs one step of recursive least squares, weighted by the inverse of the
+speech power, on a delayed linear predictor. Four past frames of all four
+channels, starting two frames back, predict the two front channels, and the
+a posteriori prediction error is streamed out as the dereverberated signal.
+
+The block is one flat level, ``dereverb``, in IHP SG13G2 with the approved cell
+list. It holds twelve 512 x 64 SRAM macros and is planned at about 105,000
+cells.
+
+The channel order is the same in every stream, memory and vector.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Channel
+     - Microphone
+   * - 0
+     - near ear, front
+   * - 1
+     - far ear, front (binaural link)
+   * - 2
+     - near ear, rear
+   * - 3
+     - far ear, rear (binaural link)
+
+
+Arithmetic
+==========
+
+Stream samples are complex Q1.15 with the real part in bits 15:0 and the
+imaginary part in bits 31:16. A sample converts to FP32 exactly as
+``int16 / 32768``, and a zero converts to +0. An output value converts back as
+``v * 32768`` rounded to the nearest integer (ties to even) and saturated to
+[-32768, 32767].
+
+State and arithmetic are IEEE 754 binary32 with round to nearest even, with
+these exceptions, which apply to ``fadd``, ``fmul`` and ``frecip``:
+
+* An operand with a zero exponent field (zero or subnormal, either sign) is
+  taken as zero.
+* The result is rounded as if the exponent range were unbounded. A rounded
+  magnitude below 2^-126 gives +0, and one above the largest finite value
+  (0x7F7FFFFF) gives the largest finite value with its sign.
+* Every zero result is +0, including ``x + (-x)`` and ``0 * y``.
+* ``frecip(a)`` is the correctly rounded ``1 / a`` under the same rules, and
+  ``frecip(0)`` is 0x7F7FFFFF.
+* Exponent 255 never reaches an operator, because every value is either
+  converted from Q1.15 or range-checked at its register. No infinity or NaN is
+  produced.
+
+``fmax(a, b)`` returns the larger value, with zeros equal and ties returning
+``a``. ``neg`` flips the sign bit. Complex values are pairs ``(re, im)`` and
+use these compositions:
+
+* ``cmul(a, b) = (fadd(fmul(a.re, b.re), neg(fmul(a.im, b.im))), fadd(fmul(a.re, b.im), fmul(a.im, b.re)))``
+* ``cadd(a, b) = (fadd(a.re, b.re), fadd(a.im, b.im))``
+* ``scale(a, s) = (fmul(a.re, s), fmul(a.im, s))``
+* ``conj(a) = (a.re, neg(a.im))``
+
+The Python reference model in ``model/`` implements these rules on bit
+patterns, and the RTL matches it bit for bit at every lane count.
+
+
+Algorithm
+=========
+
+.. list-table:: Constants
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Name
+     - Value
+     - FP32
+   * - initial diagonal ``p0``
+     - 1.0
+     - 0x3F800000
+   * - bound ``C``
+     - 2^20
+     - 0x49800000
+   * - hold threshold ``H = C/2``
+     - 2^19
+     - 0x48000000
+   * - diagonal floor ``D``
+     - 2^-20
+     - 0x35800000
+
+P is the 16 x 16 Hermitian inverse correlation matrix of a band, stored as its
+upper triangle (i <= j). A read of element (i, j) with i > j returns
+``conj(stored(j, i))``. Diagonal elements are stored with an imaginary part of
++0. ``G_0`` and ``G_1`` hold 16 complex taps each. Every band keeps 16 row hold
+flags ``h_i`` and a reset-pending flag.
+
+Frames are counted from the core reset, and the first frame received after it
+is t = 0. A frame with a negative index is all zeros. At each frame start the
+core takes a snapshot of its configuration (``lambda``, ``floor``, the band
+reset bits), computes ``sinv = frecip(lambda)`` and sets the reset-pending flag
+of every band whose reset bit is set. Band b of frame t is then processed in
+this order, where every loop runs in increasing index order:
+
+1. ``x[4k + c]`` is channel c of band b in frame t-2-k, for k = 0 to 3 and
+   c = 0 to 3. ``y_d`` is channel d of band b in frame t, for d = 0, 1.
+2. If the band is reset-pending, every read of P returns ``p0`` on the diagonal
+   and 0 elsewhere, every read of G returns 0, and every ``h_i`` is taken as 0.
+3. ``q_d = fadd(fmul(y_d.re, y_d.re), fmul(y_d.im, y_d.im))``,
+   ``L = fmax(fmul(fadd(q_0, q_1), 0.5), floor)``,
+   ``lamL = fmul(lambda, L)``.
+4. ``u_i``: ``acc = (+0, +0)``, then for j = 0 to 15
+   ``acc = cadd(acc, cmul(P(i, j), x[j]))``, and ``u_i = acc``.
+5. ``e_d``: ``acc = y_d``, then for j = 0 to 15
+   ``acc = cadd(acc, cmul((neg(G_d[j].re), G_d[j].im), x[j]))``, and
+   ``e_d = acc``.
+6. ``t_i = fadd(fmul(x[i].re, u_i.re), fmul(x[i].im, u_i.im))``.
+7. ``p_m = fadd(fadd(fadd(t_m, t_(m+4)), t_(m+8)), t_(m+12))`` for m = 0 to 3.
+8. ``rex = fmax(fadd(fadd(p_0, p_1), fadd(p_2, p_3)), +0)``.
+9. ``a = fadd(lamL, rex)`` and ``r = frecip(a)``.
+10. ``k_i = scale(u_i, r)``.
+11. ``G_d[j] = cadd(G_d[j], cmul(k_j, conj(e_d)))``.
+12. ``s_ij = sinv`` if ``h_i = 0`` and ``h_j = 0``, otherwise 1.0.
+13. For every i <= j,
+    ``v = scale(cadd(P(i, j), cmul((neg(k_i.re), neg(k_i.im)), conj(u_j))), s_ij)``.
+    If i = j, then ``v = (fmax(v.re, D), +0)``. The result is stored.
+14. ``h_i = (P(i, i).re >= H)`` on the stored diagonal. The new flags apply
+    from the band's next update.
+15. ``w = fmul(lamL, r)`` and ``z_d = scale(e_d, w)``. Both ``z_d`` are
+    converted to Q1.15 and streamed out.
+16. The reset-pending flag is cleared once the band's update has been written.
+
+The order of every sum and product above is fixed and does not depend on the
+lane count. Each row of ``P x`` and each error sum is accumulated by one lane
+in column order. The reduction in steps 7 and 8 uses four interleaved partial
+sums, so the gain path never waits on its own adder.
+
+State bounds
+------------
+
+The state must stay finite, bounded and positive definite for every input,
+including full-scale input and a far pair held at zero for hours when the
+binaural link drops. Steps 2 to 14 keep these invariants on every update,
+and both the model and the testbench assert them:
+
+* ``lamL > 0`` and ``a >= lamL``.
+* The modulus of every ``P(i, j)`` is at most C.
+* Every stored diagonal element is at least D.
+
+While a group of channels is silent, the rows of P that belong to it are not
+excited and grow by ``1/lambda`` a frame. Once a row's diagonal reaches H its
+hold flag is set, and every element in that row and column is then updated with
+scale 1. This only adds a positive semidefinite term, so P stays positive
+definite, while the rows of the active channels keep forgetting with
+``lambda`` and keep tracking. The threshold is C/2 rather than ``lambda * C``
+because the forgetting factor can be lowered to 0.5 between two updates. An
+element below C/2 then grows to less than C. The flag clears when excitation
+returns and the diagonal falls below H.
+
+The floor D on the diagonal and the clamp of ``rex`` at zero cover rounding. A
+single large sample followed by silence can otherwise round a diagonal element
+to exactly zero (with ``lambda = 1`` and ``floor = 2^-60``, ``a`` rounds to
+0.25, ``k`` to 2 and the diagonal to ``1 - 2 * 0.5 = 0``), which freezes that
+tap until a band reset.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``input_framer``
+     - AXI4-Stream slave for 128 beats a frame. Packs two channels into a
+       64-bit history word and applies the framing rules and the overwrite
+       rule.
+   * - ``history_ctrl``
+     - Six frame slots in one single-port bank. Reads the nine words of a band
+       on even cycles, takes the framer's writes on odd cycles and converts
+       samples to FP32.
+   * - ``power_weight``
+     - Computes ``L`` and ``lamL`` of each band (step 3).
+   * - ``mac_lane``
+     - One complex multiply-accumulate a cycle. ``LANES`` instances.
+   * - ``bank_xbar``
+     - Registered read and write crossbars between the lanes, the nine P
+       banks and the two G banks.
+   * - ``vector_regs``
+     - ``x``, ``y``, ``e``, ``lamL`` and ``u``, double-buffered by band
+       parity, and ``k``. Flip-flops, because the approved list has no latch.
+   * - ``gain_unit``
+     - Two multipliers and an adder of its own for ``rex``, then the
+       reciprocal, then a registered broadcast of ``r`` to every lane.
+   * - ``fp_recip``
+     - FP32 reciprocal by digit recurrence, two quotient bits a cycle, about
+       15 cycles. Also gives ``sinv`` once a frame.
+   * - ``band_sequencer``
+     - Static schedule of lane operations and bank accesses, generated for
+       the lane count by ``scripts/gen_schedule.py``.
+   * - ``output_framer``
+     - AXI4-Stream master for 64 beats a frame, with an 8-word FIFO, and the
+       conversion to Q1.15.
+   * - ``ahb_regs``
+     - AHB-Lite registers on the fabric clock and both clock-domain
+       crossings.
+   * - ``dereverb``
+     - Top level with the instances, clock gates, reset synchronizers and
+       scan ports.
+
+``fp_add`` and ``fp_mul`` are fully pipelined with a latency of three cycles.
+
+Lanes
+-----
+
+``LANES`` is 3 and may be set from 2 to 4. A lane takes one term a cycle and
+passes it through these stages, counted from the cycle c in which it enters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycles
+     - Stage
+   * - c to c+3
+     - four multipliers form the partial products of ``cmul(a, b)``
+   * - c+3 to c+6
+     - an adder pair combines them
+   * - c+6 to c+9
+     - an adder pair adds the term to the running sum, or to the preload
+       operand for the first term of a sum
+   * - c+9 to c+12
+     - a multiplier pair scales the sum by ``sinv``, 1 or ``r``
+   * - c+12 to c+13
+     - the diagonal clamp (``fmax`` with D, imaginary part +0) and the output
+       register
+
+The preload operand is sampled at c+6 and the scale operand at c+9. Because the
+accumulation adder takes three cycles, the terms of one sum enter exactly
+three cycles apart and each lane interleaves three independent sums. A P
+element is read, updated and scaled in one pass. The ``u`` and error sums use a
+scale of 1.0, and ``k`` and ``z`` use ``b = (1.0, +0)`` with a zero preload,
+which are exact identities, so the lane gives exactly the values of the
+algorithm.
+
+Schedule
+--------
+
+.. list-table:: Lane operations per band
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Work
+     - Operations
+   * - ``P x`` (16 rows of 16 terms)
+     - 256
+   * - error sums
+     - 32
+   * - gain ``k``
+     - 16
+   * - G update
+     - 32
+   * - P update (upper triangle)
+     - 136
+   * - output scaling and other single terms
+     - 5
+   * - total
+     - 477
+
+The 477 operations take 159 cycles on three lanes, 239 on two and 120 on four.
+The gain path of band b (drain of the last ``u``, reduction, reciprocal and
+broadcast) takes about 60 cycles and runs alongside ``P x`` of band b+1, which
+is why the per-band vectors are double-buffered. The k, G and P updates of
+band b share a slot with ``P x`` and the error sums of band b+1, so the outputs
+of band b leave during band b+1.
+
+With three lanes the budget is 210 cycles a band. A frame then takes 32 slots
+and the last band's gain path, update and lane pipeline alone, about
+32 x 210 + 60 + 62 + 13 = 6,855 cycles, within the 7,000-cycle budget from the
+last input beat of a frame to its last output beat. With two lanes the frame
+budget is 10,000 cycles. Both are a small part of the 64,000-cycle hop, so the
+lanes, crossbar and P and G banks are clock-gated between frames.
+
+The schedule stops only at a band boundary. A band starts only when the output
+FIFO has at least four free words (two for the band still in flight and two
+for this one) and when its history is present. The schedule generator checks
+that no two accesses meet in one bank in one cycle and prints the cycles per
+band for 2, 3 and 4 lanes.
+
+
+Memories
+========
+
+All twelve memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x
+191.34 um, signal pins on one long edge, Metal1 to Metal4 blocked), used
+through the wrapper ``sram_512x64``. The wrapper ties the BIST inputs off,
+``A_DLY`` high and every ``A_BM`` bit high. A read made in cycle c drives
+``A_DOUT`` after the edge that ends c, is registered in the wrapper at the next
+edge in flip-flops placed at the pin edge, and is available in cycle c+2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Instances
+     - Content
+     - Address map
+   * - ``u_pbank_0`` to ``u_pbank_8``
+     - P, 136 words a band
+     - band b uses addresses 16b to 16b+15 of every bank, which gives 144
+       slots for 136 words. The schedule generator assigns words to banks.
+   * - ``u_gbank_0``, ``u_gbank_1``
+     - ``G_0``, ``G_1``
+     - 16b + tap
+   * - ``u_hist``
+     - six frames of history
+     - 64 x slot + 2b + pair, 384 words
+
+A P or G word holds one complex FP32 value with the real part in bits 31:0. A
+history word holds two stream samples, channel 2 x pair in bits 31:0 and
+channel 2 x pair + 1 in bits 63:32.
+
+A band makes 528 P accesses (256 reads for ``P x``, 136 reads and 136 writes
+for the update) and 96 G accesses. In a 210-cycle slot the nine P banks offer
+1,890 accesses and the two G banks 420, so they are 28% and 23% busy, which
+leaves the schedule room to avoid conflicts.
+
+The history holds frames t to t-5. Frame t+1 overwrites the slot of frame t-5,
+so band b of frame t+1 is written only after the history read of band b of
+frame t. The nine reads of a band (eight for ``x`` and one for ``y``) go on
+even cycles and take up to 18 cycles. The framer writes at most one word per
+two beats, on odd cycles. History is never cleared. After the core reset,
+reads of slots older than the frames received since then return zero.
+
+No initialization pass is needed. A reset-pending band takes ``p0 I`` and 0 as
+its operands, and its update writes all 136 P words and 32 G words, which
+clears the flag. The core reset sets every flag, and a band reset request sets
+one at a frame start. The row hold flags (512) and the reset-pending flags
+(32) are flip-flops.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 20 30
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.8125 ns
+     - 0.25 / 0.05 ns
+     - streams, core, memories
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 20.8333 ns
+     - 0.6 / 0.05 ns
+     - AHB-Lite registers, ``irq_frame``
+
+The two clocks are asynchronous, and the SDC clock names are the port names.
+The clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with
+``scan_en`` on the test enable. Synchronizers are the wrappers ``reset_sync``
+(two stages, asynchronous assertion) and ``bit_sync`` (two stages).
+
+Crossings
+---------
+
+The configuration (``ENABLE``, ``LAMBDA``, ``FLOOR`` and the band reset
+requests) moves from the fabric to the core by a four-phase request and
+acknowledge handshake. Its data comes from a transfer register that has no
+reset, is loaded only while no transfer is open and is held from request to
+acknowledge. A reset of the registers themselves can therefore never mix old
+and new bits on the way to the core, which simulation would not show because
+it has no skew between bits. A transfer is started when the fabric reset ends,
+when the core reset ends, and after every register write that changes the
+configuration. A write made while a transfer is open starts another one once
+the open one closes.
+
+The core keeps the last configuration it received and takes its snapshot at a
+frame start, so one frame always uses one configuration. Frame done, the frame
+count, the hold summary and the error events go back to the fabric by a second
+handshake of the same kind. Events that occur while it is open are collected
+and sent with the next one.
+
+Each phase of a handshake crosses a two-stage synchronizer, which takes at most
+three periods of the receiving clock. A configuration transfer is acknowledged
+within 4 fabric + 3 core periods (107 ns) and closes within 7 fabric + 6 core
+periods (193 ns). An event or a write that has to wait for an open handshake
+therefore reaches the other side within 300 ns. The specification bounds this
+latency at 24 ``fabric_clk`` periods (500 ns) in both directions.
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously and released through ``reset_sync``.
+``fabric_rst_n`` is asserted and released synchronously to ``fabric_clk``, as
+AHB-Lite requires of its reset, so the AHB interface registers take it directly
+and its recovery and removal are timed from the port. This lets the slave take
+an address phase in the first cycle after the reset. Each reset is also
+synchronized into the other domain and clears both ends of every crossing, so
+a reset of one domain alone gives no spurious interrupt, no lost or repeated
+configuration and no hung handshake. After a core reset the fabric sends the
+whole configuration again before the first frame is processed. Every reset
+synchronizer passes its port reset straight through when ``test_mode`` is 1.
+
+The minimum length of each reset is set by the crossings that it must clear,
+with both clocks running. The table takes the worst case, in which the copy of
+a reset in the other domain is asserted only at a clock edge of that domain and
+the receiving synchronizers are cleared only by clocking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step after assertion
+     - Core reset
+     - Fabric reset
+   * - port reset taken at a ``fabric_clk`` edge
+     -
+     - 20.8 ns
+   * - copy asserted in the other domain (3 periods of that clock)
+     - 62.5 ns
+     - 23.4 ns
+   * - far end of each crossing cleared (1 period)
+     - 20.8 ns
+     - 7.8 ns
+   * - old request or acknowledge flushed from the receiving synchronizers
+       (3 periods)
+     - 23.4 ns
+     - 62.5 ns
+   * - total
+     - 106.7 ns
+     - 114.5 ns
+
+Both resets must be held for at least 8 ``fabric_clk`` periods (166.7 ns, or
+22 ``core_clk`` periods), which leaves about 50 ns over the larger total. After
+a core reset the core leaves reset within three core periods, before the
+fabric's copy is released, so the first transfer always finds the core running.
+
+Modes
+-----
+
+The timed modes are ``func`` and ``shift``. In ``shift`` both clock ports are
+driven by the tester at 50 ns, ``test_mode`` and ``scan_en`` are 1, and the
+clock gates are open. The 16 scan chains each lie in one clock domain, so no
+lockup latch is needed (the approved list has none outside the clock gate).
+The split of the chains between the domains follows the flip-flop counts of the
+first synthesis. The SRAM macros are not scanned.
+
+
+Configuration
+=============
+
+The registers with their reset values, access types and legal ranges, and the
+outcome wherever two requests meet, are specified in the *Dereverberator
+interface*, sections Registers and Requests that meet.
+
+
+Floorplan
+=========
+
+The outline is a rectangle 1.4 times as wide as tall at 66% starting
+utilization, counted over standard cells and macros together. It is derived
+from the cell area of the netlist with scan flip-flops, recomputed from the
+first synthesis run recorded in ``runs/``, and fixed at RTL freeze. The
+figures below are the estimate that the floorplan was designed from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Estimate
+   * - one macro, 784.48 x 191.34 um
+     - 150,102 um2
+   * - twelve macros
+     - 1.80 mm2
+   * - standard cells with scan flip-flops (``sdfrbpq_1`` 63.5 um2 against
+       ``dfrbpq_1`` 49 um2) and the lanes' scaling stages
+     - 2.3 mm2
+   * - core area, (2.3 + 1.80) / 0.66
+     - 6.2 mm2
+   * - width x height at 1.4 to 1
+     - 2,950 x 2,100 um
+   * - channel width, (2,950 - 3 x 784.48) / 2
+     - 298 um
+   * - band height, (2,100 - 4 x 191.34) / 2
+     - 667 um, about 650 um after halos and pin strips
+   * - cell density in the bands and channels, 2.3 / (6.2 - 1.80)
+     - 52%
+
+The macros sit in four rows of three, abutting the west and east edges, with
+two vertical channels between them at one third and two thirds of the width.
+From north to south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 20 30
+
+   * - Row
+     - Content
+     - Orientation
+     - Faces
+   * - row 1
+     - ``u_pbank_0``, ``u_pbank_1``, ``u_pbank_2``
+     - R0, pins down
+     - band A
+   * - band A
+     - logic
+     -
+     -
+   * - row 2
+     - ``u_pbank_3``, ``u_pbank_4``, ``u_pbank_5``
+     - MX, pins up
+     - band A
+   * - row 3
+     - ``u_pbank_6``, ``u_pbank_7``, ``u_pbank_8``
+     - R0, pins down
+     - band B
+   * - band B
+     - logic
+     -
+     -
+   * - row 4
+     - ``u_gbank_0``, ``u_hist``, ``u_gbank_1``
+     - MX, pins up
+     - band B
+
+Rows 2 and 3 are placed back to back. Macros stay in R0 or MX so that their
+Metal4 supply pins are crossed by the horizontal Metal5 straps. The channels
+join the two bands and carry all crossbar traffic between them on Metal2 and
+Metal4, because Metal5 runs horizontally and nothing routes round the rows. At
+0.48 um pitch a 298 um channel has 1,242 tracks on the two layers, or 2,485 in
+both channels. Counting 60% of them as usable, the estimated 850 crossing wires
+at three lanes take 57% and about 1,250 at four lanes take 84%. The bank map
+keeps most crossbar traffic within one band, and the first placement and global
+route judge the channel mouths and the crossing count. If they overflow, the
+floorplan or the bank map is redesigned.
+
+Lanes are split between the bands to balance their density, and the vector
+registers and the gain path are placed near the channels. The input framer and
+the history bank's logic are placed in band B. The read-data, write-data and
+address registers of each macro and their hold buffers are placed by script in
+a strip along its pin edge.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Ports
+   * - north
+     - AHB-Lite, ``irq_frame``, ``fabric_clk``, ``fabric_rst_n``, at a
+       channel mouth
+   * - south
+     - ``core_clk``, ``core_rst_n``, test ports, at a channel mouth
+   * - west
+     - input stream, at the height of band B
+   * - east
+     - output stream
+
+Metal1 to Metal5 carry signals. The grid uses Metal1 rails, Metal5 straps
+(also over the macros) and TopMetal1 straps, which are the block's supply pins.
+TopMetal2 is left to the chip. Static IR drop is at most 3% per rail, and the
+grid stays within the LEF's DC current limits.
+
+
+Timing budgets
+==============
+
+Setup and hold are met at the slow corner (1.08 V, 125 C) with 5% OCV, and
+hold is also met at the fast corner. The SRAM read path binds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Path
+     - Figure
+     - Derivation
+   * - ``A_DOUT`` to the capture flip-flop
+     - about 0.33 ns for wire and skew
+     - 7.8125 - 0.25 uncertainty - 6.93 (clock to ``A_DOUT`` of 6.4 to
+       6.6 ns, derated 5%) - 0.3 setup
+   * - flip-flop to SRAM inputs, setup
+     - several ns
+     - the SRAM needs at most about 1 ns on its control pins
+   * - flip-flop to SRAM address and data, hold
+     - up to 1.4 ns slow, 0.65 ns fast
+     - reduced by the clock offset below, the rest padded
+   * - input stream ports to the first flip-flop
+     - about 4 ns
+     - 7.8125 - 3.1 - 0.25 = 4.46 ns before derate
+   * - last flip-flop to output stream ports
+     - 4.06 ns
+     - 7.8125 - 3.5 - 0.25
+   * - AHB-Lite and ``irq_frame``, each way
+     - 9.23 ns
+     - 20.8333 - 11 - 0.6
+   * - all ports in ``shift``
+     - 39.4 ns
+     - 50 - 10 - 0.6
+
+Because 0.33 ns is left on the read path, the capture flip-flops abut the
+pins and the clock tree delivers each SRAM clock pin a designed offset of
+about 0.3 to 0.5 ns ahead of its registers. The same offset helps hold into
+the SRAM. The remaining hold is padded in the pin strip with approved delay
+cells (``dlygate4sd2_1``, ``dlygate4sd3_1``), which are counted in the cell
+budget.
+
+Every port is registered at the first or last flip-flop inside the block, and
+no path runs from port to port. The gain path and the crossbar are pipelined,
+and long paths found at the first placement are fixed in the RTL. The
+crossings between the clocks are asynchronous. The data paths from each
+transfer register are limited to one period of the receiving clock, so the
+data has settled before the synchronized request is seen. Setup and hold slack
+come from the placed and routed runs recorded in ``runs/``.
+
+
+Approved cells
+==============
+
+Restricted Liberty and LEF are made by script from the installed PDK at build
+time. Synthesis, placement, repair and the clock tree builder see only those
+views. These cells are removed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Function
+     - Cells (``sg13g2_`` omitted)
+   * - four-input NAND, NOR, AND, OR
+     - ``nand4_1``, ``nor4_1``, ``nor4_2``, ``and4_1``, ``and4_2``,
+       ``or4_1``, ``or4_2``
+   * - four-input mux, five-input AOI
+     - ``mux4_1``, ``a221oi_1``
+   * - latches (the latch inside ``lgcp`` and ``slgcp`` remains)
+     - ``dlhq_1``, ``dlhr_1``, ``dlhrq_1``, ``dllr_1``, ``dllrq_1``
+   * - tri-state buffers and inverters
+     - ``ebufn_2``, ``ebufn_4``, ``ebufn_8``, ``einvn_2``, ``einvn_4``,
+       ``einvn_8``
+   * - flip-flop with set and reset
+     - ``sdfbbp_1``
+   * - shortest delay cell
+     - ``dlygate4sd1_1``
+
+``buf_16`` and ``inv_16`` are kept for the clock tree only. A report script
+lists every cell of every netlist and of the final layout against the list,
+including clock, hold, tie and filler cells, and passes only with zero
+exceptions.
+
+
+Verification
+============
+
+The reference model gives the expected output of every testbench run
+bit-exactly and asserts the state bounds on every update. The self-checking
+testbench compares every output word against it and asserts the same bounds on
+every update of the RTL.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Stimulus and checks
+   * - workload
+     - Back-to-back frames at one beat a cycle, then frames at the real
+       64,000-cycle hop for activity. Measures the figures below.
+   * - stalls
+     - Random gaps in ``s_axis_tvalid`` and random ``m_axis_tready`` stalls.
+   * - farpair
+     - The far pair dropped to zero with a small forgetting factor until rows
+       hold, then restored. The near rows must keep tracking.
+   * - resets
+     - Each reset alone and both together, at the minimum length, from a
+       random start state, in each cycle of both handshakes, then an access in
+       the first cycle after each.
+   * - framing
+     - ``tlast`` on beats 0, 59 and 126, and a frame without ``tlast``, each
+       followed by good frames.
+   * - regs
+     - Reset values, access types, ERROR responses, rejected writes of 0, a
+       subnormal, a negative value, NaN, infinity, 0.49 and 1.01, W1C against
+       events, writes during a transfer.
+   * - bandreset
+     - A reset of one band and of all 32 in mid-traffic.
+   * - singular
+     - ``lambda = 1``, ``floor = 2^-60``, one sample of 0.5 on channel 0,
+       then zeros.
+   * - lambdastep
+     - ``lambda = 0.99`` until rows hold, then 0.5.
+
+The workload run reads the lane count from the identification register and
+prints these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Figure
+     - Definition
+     - Bound
+   * - ``lanes``
+     - ``LANES`` from the identification register
+     - 2 to 4
+   * - ``frame_cycles``
+     - largest count, over the frames of the run, from the last input beat of
+       a frame to its last output beat, with the output always ready
+     - 10,000, and 21,000 / lanes (7,000 at three lanes)
+   * - ``band_cycles``
+     - largest interval between the starts of two consecutive bands of one
+       frame, with their input already present
+     - 630 / lanes (210 at three lanes)
+
+Sign-off also checks that the macro area is at least 1,800,000 um2, which the
+twelve macros give.
+
+
+RTL freeze
+==========
+
+Not yet declared. At RTL freeze the outline is recomputed from the synthesized
+netlist and fixed, and it joins the specification's limits.
