@@ -88,7 +88,7 @@ Algorithm
      - 0x49800000
    * - hold threshold ``H = C/2``
      - 2^19
-     - 0x48000000
+     - 0x49000000
    * - diagonal floor ``D``
      - 2^-20
      - 0x35800000
