@@ -1,0 +1,102 @@
+# core clock
+create_clock -name core_clk -period 7.8125 [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# fabric clock
+create_clock -name fabric_clk -period 20.8333 [get_ports fabric_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks fabric_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+# test_mode is low outside test, so the reset bypass in every reset_sync is not a functional path.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is low outside test, so the scan inputs of the flip-flops and the
+# test enables of the clock gates carry no functional path.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk fabric_clk}]
+set_load 0.020 [all_outputs]
+set_load 0.050 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq_frame}]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core_ref [at_mean_arrival core_clk]
+set fabric_ref [at_mean_arrival fabric_clk]
+
+# input stream
+set stream_in [get_ports {s_axis_tvalid s_axis_tlast s_axis_tdata[*]}]
+set_input_delay {*}$core_ref -max 3.1 $stream_in
+set_input_delay {*}$core_ref -min 0.0 $stream_in
+set_output_delay {*}$core_ref -max 3.1 [get_ports s_axis_tready]
+set_output_delay {*}$core_ref -min 0.0 [get_ports s_axis_tready]
+
+# output stream
+set stream_out [get_ports {m_axis_tvalid m_axis_tlast m_axis_tdata[*]}]
+set_input_delay {*}$core_ref -max 3.5 [get_ports m_axis_tready]
+set_input_delay {*}$core_ref -min 0.0 [get_ports m_axis_tready]
+set_output_delay {*}$core_ref -max 3.5 $stream_out
+set_output_delay {*}$core_ref -min 0.0 $stream_out
+
+# registers and interrupt
+set bus_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set bus_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq_frame}]
+set_input_delay {*}$fabric_ref -max 11.0 $bus_in
+set_input_delay {*}$fabric_ref -min 0.0 $bus_in
+set_output_delay {*}$fabric_ref -max 11.0 $bus_out
+set_output_delay {*}$fabric_ref -min 0.0 $bus_out
+
+# fabric reset
+set_input_delay {*}$fabric_ref -max 11.0 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric_ref -min 0.0 [get_ports fabric_rst_n]
+# fabric_rst_n enters the core domain only at the first stage of a bit_sync. Its 11 ns
+# input delay counts against the bound, so it gets one fabric period, not one core period.
+set_max_delay 20.8333 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
+
+# core reset
+set_input_delay {*}$core_ref 0.0 [get_ports core_rst_n]
+# core_rst_n reaches only the two reset_sync stages, which resynchronize its release, so
+# recovery to the core clock is no real check. Its wire is bounded by one core period instead.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_ports core_rst_n]
+# the assertion is asynchronous, so removal and hold against a clock have no meaning.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# scan ports
+set_input_delay {*}$core_ref 0.0 [get_ports scan_in[*]]
+set_output_delay {*}$core_ref 0.0 [get_ports scan_out[*]]
+# scan_in is held static outside test and reaches only the scan input of the first stage of
+# a chain, so it is bounded by one core period rather than given a budget.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_ports scan_in[*]]
+# a static input has no hold relation to any clock.
+set_false_path -hold -from [get_ports scan_in[*]]
+# scan_out follows the last stage of a chain and is read only in shift, so here it is
+# bounded by one core period rather than given a budget.
+set_max_delay 7.8125 -ignore_clock_latency -to [get_ports scan_out[*]]
+# nothing outside samples scan_out in this mode, so it has no hold requirement.
+set_false_path -hold -to [get_ports scan_out[*]]
+
+# crossings into the core
+# every capture of fabric data waits for its request to pass a two-stage bit_sync, so the
+# data must settle within one period of the receiving core clock.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# the clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# crossings into the fabric
+# every capture of core data waits for its request to pass a two-stage bit_sync, so the
+# data must settle within one period of the receiving fabric clock.
+set_max_delay 20.8333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# the clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
