@@ -1,5 +1,5 @@
 module dereverb #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -236,8 +236,7 @@ module dereverb #(
     .hist_req(hist_req),
     .hist_valid(hist_valid),
     .hist_idx(hist_idx),
-    .hist_data(hist_data),
-    .frame_start(frame_start)
+    .hist_data(hist_data)
   );
 
   // core
@@ -250,12 +249,12 @@ module dereverb #(
   ) u_core (
     .clk(band_clk),
     .rst_n(core_rst_sync_n),
-    .cfg_enable(cfg_enable),
     .cfg_lambda(cfg_lambda),
     .cfg_floor(cfg_floor),
     .cfg_band_reset(cfg_band_reset),
     .band_avail(band_avail),
     .hist_req(hist_req),
+    .frame_start(frame_start),
     .hist_valid(hist_valid),
     .hist_idx(hist_idx),
     .hist_data(hist_data),

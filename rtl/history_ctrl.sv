@@ -15,8 +15,7 @@ module history_ctrl (
   input  logic         hist_req,
   output logic         hist_valid,
   output logic [3:0]   hist_idx,
-  output logic [127:0] hist_data,
-  output logic         frame_start
+  output logic [127:0] hist_data
 );
 
   function automatic logic [2:0] slot_after(input logic [2:0] slot);
@@ -150,7 +149,6 @@ module history_ctrl (
   end
 
   assign band_avail = !read_active & band_present;
-  assign frame_start = hist_req & band_avail & (proc_band == 5'd0);
   assign read_go = phase & read_active;
   assign read_finish = read_go & (read_step == 4'd8);
   assign read_frame_done = read_finish & (proc_band == 5'd31);
