@@ -11,7 +11,7 @@ module tb_band_core;
   logic rst_n = 1'b0;
   always #3.90625 clk = ~clk;
 
-  logic         cfg_enable;
+  logic         frame_start;
   logic [31:0]  cfg_lambda, cfg_floor, cfg_band_reset;
   logic         band_avail, hist_req, hist_valid;
   logic [3:0]   hist_idx;
@@ -38,7 +38,7 @@ module tb_band_core;
   int proc_frame, proc_band, ready_at;
   int resp_left, resp_wait, resp_base, resp_idx;
   int fifo_words, z_count, errors, done_count;
-  int frame_start, frame_max, band_last, band_min, band_max, band_slot;
+  int frame_begin, frame_max, band_last, band_min, band_max, band_slot;
   int stall_max;
 
   initial begin
@@ -54,28 +54,12 @@ module tb_band_core;
 
   // history side: band_avail, then nine words on even cycles after hist_req
   int frame_cfg;
-  logic enabled = 1'b1;
 
   assign frame_cfg      = 5 * (proc_frame < frames ? proc_frame : 0);
   assign band_avail     = proc_frame < frames && cycle >= ready_at && rst_n;
-  assign cfg_enable     = enabled;
   assign cfg_lambda     = frame_mem[frame_cfg];
   assign cfg_floor      = frame_mem[frame_cfg + 1];
   assign cfg_band_reset = frame_mem[frame_cfg + 2];
-
-  // with STALL the enable drops after some frames, which must only delay the next frame start
-  int enable_wait = 0;
-
-  always @(posedge clk)
-    if (STALL != 0 && frame_done && $urandom_range(0, 2) == 0) begin
-      enabled <= 1'b0;
-      enable_wait <= $urandom_range(50, 400);
-    end else if (enable_wait > 1) begin
-      enable_wait <= enable_wait - 1;
-    end else begin
-      enabled <= 1'b1;
-      enable_wait <= 0;
-    end
 
   // core reset between frames where the vectors ask for one
   int resets = 0;
@@ -155,7 +139,6 @@ module tb_band_core;
 
   // cycle counts, and why the schedule waited at a band boundary
   int held_out = 0;
-  int held_enable = 0;
   logic check_hold = 1'b0;
   int held_in = 0;
 
@@ -165,12 +148,11 @@ module tb_band_core;
       if (out_free < 4) held_out++;
       else held_in++;
     end
-    if (!busy && band_avail && !cfg_enable) held_enable++;
-    if (hist_req && proc_band == 0) frame_start <= cycle;
+    if (hist_req && proc_band == 0) frame_begin <= cycle;
     if (frame_done) begin
-      if (cycle - frame_start > frame_max) frame_max = cycle - frame_start;
+      if (cycle - frame_begin > frame_max) frame_max = cycle - frame_begin;
       $display("frame %0d done: %0d cycles from its first history request, %0d words out", done_count,
-               cycle - frame_start, z_count);
+               cycle - frame_begin, z_count);
       done_count <= done_count + 1;
       check_hold <= 1'b1;
     end
@@ -221,7 +203,6 @@ module tb_band_core;
     $display("lanes %0d: %0d band starts delayed, waiting %0d cycles for output room and %0d for input or drain",
              LANES, stalls, held_out, held_in);
     if (resets != 0) $display("lanes %0d: core reset ahead of frame %0d", LANES, resets - 1);
-    if (held_enable != 0) $display("lanes %0d: frame start held %0d cycles by the enable", LANES, held_enable);
     if (errors == 0) $display("PASS %s lanes %0d stall %0d: %0d frames, %0d words bit-exact", CASE_DIR, LANES,
                               STALL, frames, z_count);
     else $display("FAIL %s lanes %0d: %0d errors", CASE_DIR, LANES, errors);

@@ -5,13 +5,13 @@ module band_core #(
   input  logic         clk,
   input  logic         rst_n,
 
-  input  logic         cfg_enable,
   input  logic [31:0]  cfg_lambda,
   input  logic [31:0]  cfg_floor,
   input  logic [31:0]  cfg_band_reset,
 
   input  logic         band_avail,
   output logic         hist_req,
+  output logic         frame_start,
   input  logic         hist_valid,
   input  logic [3:0]   hist_idx,
   input  logic [127:0] hist_data,
@@ -42,6 +42,7 @@ module band_core #(
   state_t state;
 
   assign hold_any = frames[0];
+  assign frame_start = hist_req && band == 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
