@@ -66,13 +66,15 @@ module dereverb #(
   );
 
   // core clock gate
+  // the gate stays open while the core is held in reset, so that the lane pipelines, which have no reset,
+  // are flushed and every register of the core sees clock edges under reset
   logic band_clk;
   logic band_avail;
   logic core_busy;
 
   clock_gate u_band_clock_gate (
     .clk(core_clk),
-    .enable(core_busy | band_avail),
+    .enable(core_busy | band_avail | !core_rst_sync_n),
     .scan_en(scan_en),
     .gclk(band_clk)
   );
