@@ -1,0 +1,121 @@
+TOP := dereverb
+THREADS := 8
+BUILD := build
+FLOW := $(BUILD)/flow
+APPROVED := $(BUILD)/approved
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_DIR ?= /opt/signoff
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(APPROVED)/sg13g2_stdcell_approved.lef
+MACRO_LEF := $(KIT)/sg13g2_sram/lef/$(MACRO).lef
+LIB_SLOW := $(APPROVED)/sg13g2_stdcell_approved_slow_1p08V_125C.lib
+MACRO_LIB_SLOW := $(KIT)/sg13g2_sram/lib/$(MACRO)_slow_1p08V_125C.lib
+KIT_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
+	$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+RTL ?= $(shell python3 flow/sources.py .)
+SDC_FUNC ?= constraints/func.sdc
+SYNTH_PARAMETERS ?=
+SYNTH_DONT_USE := sg13g2_buf_16 sg13g2_inv_16
+
+export TOP TECH_LEF CELL_LEF MACRO_LEF PLATFORM_DIR
+export LIBS_SLOW := $(LIB_SLOW) $(MACRO_LIB_SLOW)
+export FLOW_THREADS := $(THREADS)
+
+include tools/flow.mk
+
+# A stage runs when the hash of its inputs and command differs from its stamp, whatever the file dates say.
+define stage
+	$(shell mkdir -p $(dir $@))$(file >$@.command,$(2))
+	@hash=$$(cat $(1) $@.command | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
+	  echo "$(notdir $(basename $@)): inputs unchanged"; \
+	else \
+	  echo "$(notdir $(basename $@)): running"; \
+	  rm -f $@; \
+	  start=$$(date +%s); \
+	  ( $(2) ) || exit 1; \
+	  echo "$$hash" > $@; \
+	  echo "$(notdir $(basename $@)) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/times.txt; \
+	fi
+endef
+
+.PHONY: all libs synth floorplan place pictures check-floorplan equivalence ci-flow lanes lanes-one clean FORCE
+
+all: ci-flow
+
+ci-flow: check-floorplan equivalence
+
+libs: $(FLOW)/libs.stamp
+synth: $(FLOW)/synth.stamp
+floorplan: $(FLOW)/floorplan.stamp
+place: $(FLOW)/place.stamp
+pictures: $(FLOW)/pictures.stamp
+equivalence: $(FLOW)/equivalence.stamp
+
+$(FLOW)/libs.stamp: FORCE
+	$(call stage,scripts/approved_libs.py $(KIT_VIEWS),python3 scripts/approved_libs.py $(APPROVED) > $(FLOW)/libs.log)
+
+$(FLOW)/synth.stamp: $(FLOW)/libs.stamp FORCE
+	$(call stage,$< $(RTL) $(SDC_FUNC) tools/synth.tcl,mkdir -p $(FLOW)/synth/reports \
+	  && $(call synth_command,$(FLOW)/synth) \
+	  && python3 flow/cell_count.py --netlist $(FLOW)/synth/$(TOP).v --liberty $(LIB_SLOW) \
+	     --json $(FLOW)/synth/cells.json | tee $(FLOW)/synth/cells.txt)
+
+FLOORPLAN_INPUTS := flow/floorplan.py flow/cell_count.py flow/settings.tcl flow/floorplan.tcl flow/libraries.tcl \
+	flow/scan_swap.tcl flow/pdn.tcl $(SDC_FUNC)
+$(FLOW)/floorplan.stamp: $(FLOW)/synth.stamp FORCE
+	$(call stage,$< $(FLOW)/synth/$(TOP).v $(FLOORPLAN_INPUTS),mkdir -p $(FLOW)/floorplan \
+	  && python3 flow/floorplan.py --netlist $(FLOW)/synth/$(TOP).v --top $(TOP) --liberty $(LIB_SLOW) \
+	     --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF) --settings flow/settings.tcl \
+	     --tcl $(FLOW)/floorplan/geometry.tcl --json $(FLOW)/floorplan/geometry.json | tee $(FLOW)/floorplan/outline.txt \
+	  && NETLIST=$(FLOW)/synth/$(TOP).v SDC=$(SDC_FUNC) GEOMETRY=$(FLOW)/floorplan/geometry.tcl \
+	     RESULT=$(FLOW)/floorplan/$(TOP) $(call layout_command,flow/floorplan.tcl,$(FLOW)/floorplan/floorplan.log))
+
+PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/macro_strips.tcl flow/synchronizers.py flow/congestion_map.py \
+	flow/settings.tcl \
+	flow/libraries.tcl $(SDC_FUNC)
+$(FLOW)/place.stamp: $(FLOW)/floorplan.stamp FORCE
+	$(call stage,$< $(FLOW)/floorplan/$(TOP).def $(PLACE_INPUTS) $(RTL),mkdir -p $(FLOW)/place/reports \
+	  && python3 flow/synchronizers.py --settings flow/settings.tcl --tcl $(FLOW)/place/synchronizers.tcl $(RTL) \
+	  && FLOORPLAN=$(FLOW)/floorplan/$(TOP) SDC=$(SDC_FUNC) SYNCHRONIZERS=$(FLOW)/place/synchronizers.tcl \
+	     GEOMETRY=$(FLOW)/floorplan/geometry.tcl RESULT=$(FLOW)/place/$(TOP) REPORTS=$(FLOW)/place/reports \
+	     $(call layout_command,flow/place.tcl,$(FLOW)/place/place.log) \
+	  && python3 flow/congestion_map.py --report $(FLOW)/place/reports/congestion.rpt \
+	     --geometry $(FLOW)/floorplan/geometry.json --png $(FLOW)/place/congestion.png \
+	     --summary $(FLOW)/place/reports/congestion_summary.txt)
+
+$(FLOW)/pictures.stamp: $(FLOW)/place.stamp FORCE
+	$(call stage,$< $(FLOW)/place/$(TOP).def flow/picture.tcl,mkdir -p $(FLOW)/pictures \
+	  && PICTURE_DEF=$(FLOW)/place/$(TOP).def PICTURE_LAYOUT=$(FLOW)/pictures/place.png \
+	     $(call picture_command,flow/picture.tcl,$(FLOW)/pictures/pictures.log) \
+	  && cp $(FLOW)/place/congestion.png $(FLOW)/pictures/congestion.png)
+
+$(FLOW)/equivalence.stamp: $(FLOW)/place.stamp FORCE
+	$(call stage,$< $(FLOW)/synth/$(TOP).v $(FLOW)/place/$(TOP).v $(RTL) $(EQUIVALENCE_JOBS),$(equivalence_command))
+
+check-floorplan: $(FLOW)/place.stamp
+	python3 scripts/check_floorplan.py --def $(FLOW)/place/$(TOP).def --geometry $(FLOW)/floorplan/geometry.json \
+	  --settings flow/settings.tcl --synchronizers $(FLOW)/place/synchronizers.tcl \
+	  --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF)
+
+LANES_TRIAL := 2 3 4
+lanes: $(FLOW)/libs.stamp
+	@for lanes in $(LANES_TRIAL); do \
+	  mkdir -p $(FLOW)/lanes/$$lanes/reports; \
+	  $(MAKE) --no-print-directory lanes-one LANES_DIR=$(FLOW)/lanes/$$lanes SYNTH_PARAMETERS=LANES=$$lanes || exit 1; \
+	  echo "LANES=$$lanes: $$(head -1 $(FLOW)/lanes/$$lanes/cells.txt)"; \
+	done
+
+lanes-one:
+	@$(call synth_command,$(LANES_DIR)) && python3 flow/cell_count.py --netlist $(LANES_DIR)/$(TOP).v \
+	  --liberty $(LIB_SLOW) --json $(LANES_DIR)/cells.json > $(LANES_DIR)/cells.txt
+
+clean:
+	rm -rf $(FLOW) $(APPROVED)

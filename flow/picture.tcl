@@ -1,0 +1,15 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(MACRO_LEF)
+read_def $::env(PICTURE_DEF)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [list 0 0 [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+
+# save_image needs an area when the window has never been drawn
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/Signal" visible false
+save_image -area $area -resolution 2.5 $::env(PICTURE_LAYOUT)
