@@ -1,0 +1,41 @@
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+EQUIVALENCE := eqcheck
+
+synth_command = env SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(LIB_SLOW) $(MACRO_LIB_SLOW)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_LEFS="$(CELL_LEF) $(MACRO_LEF)" \
+	SYNTH_TOP=$(TOP) \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_SOURCES="$(RTL)" \
+	SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+	SYNTH_STAGES=$(1)/stages \
+	SYNTH_REPORTS=$(1)/reports \
+	SYNTH_NETLIST=$(1)/$(TOP).v \
+	$(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 \
+	|| { tail -30 $(1)/synth.log; exit 1; }
+
+layout_command = $(LAYOUT) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+picture_command = QT_QPA_PLATFORM=offscreen openroad -gui -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# The netlist of the last stage is proven against the synthesized one register by register, and that one against
+# the RTL. Both netlists and the reference lose the scan outputs, as the check holds scan_en at 0.
+EQUIVALENCE_JOBS := tools/eqcheck/rtl.yaml tools/eqcheck/layout.yaml
+EQ_DIR = $(shell mkdir -p $(FLOW) && cd $(FLOW) && pwd -P)/equivalence
+EQ_LIBS = $(realpath $(LIB_SLOW))", "$(realpath $(MACRO_LIB_SLOW))
+drop_scan_out = perl -0pe 's/,\s*scan_out\b//; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' $(1) > $(2)
+eqcheck_job = sed -e 's|@LIBS@|$(EQ_LIBS)|' -e 's|@TOP@|$(TOP)|g' tools/eqcheck/$(1).yaml > $(EQ_DIR)/$(1).yaml
+equivalence_command = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs \
+	&& $(SYNTHESIS) ref --top $(TOP) --lib $(LIB_SLOW) --lib $(MACRO_LIB_SLOW) --remove-port scan_out \
+	   -o $(EQ_DIR)/inputs/reference.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	&& $(call drop_scan_out,$(FLOW)/synth/$(TOP).v,$(EQ_DIR)/inputs/synth.v) \
+	&& $(call drop_scan_out,$(FLOW)/place/$(TOP).v,$(EQ_DIR)/inputs/netlist.v) \
+	&& cp -r $(FLOW)/synth/stages $(EQ_DIR)/inputs/stages \
+	&& $(call eqcheck_job,layout) && $(call eqcheck_job,rtl) \
+	&& cd $(EQ_DIR) \
+	&& { $(EQUIVALENCE) --config layout.yaml > layout.out 2>&1 || { tail -5 layout.out; exit 1; }; } \
+	&& { $(EQUIVALENCE) --config rtl.yaml > rtl.out 2>&1 || { tail -5 rtl.out; exit 1; }; }
