@@ -24,7 +24,8 @@ fixes in. Every fix below is part of the *Dereverberator specification*.
      - serious
      - A scaling stage (two multipliers) after each lane's accumulator, and
        multipliers and an adder of the gain unit's own for ``Re(x^H u)``.
-       477 operations, 159 cycles on three lanes and 239 on two.
+       474 operations, scheduled in 162 cycles on three lanes and 237 on
+       two.
      - Schedule generator's cycle counts for 2, 3 and 4 lanes. ``workload``
        with back-to-back frames, ``frame_cycles`` and ``band_cycles``.
    * - R2
@@ -53,8 +54,10 @@ fixes in. Every fix below is part of the *Dereverberator specification*.
      - serious
      - Growth hold, in which held elements are updated with scale 1 in place
        of ``1/lambda``. Per row since S1, with threshold H since S4.
-     - ``farpair``. Testbench assertions ``a >= lamL > 0`` and
-       ``|P_ij| <= C`` on every update. The model's own checks.
+     - ``farpair``, bit-exact against the model, which stops on
+       ``a < lamL``, ``lamL <= 0`` or ``|P_ij| > C`` in any update while it
+       writes the vectors. The RTL asserts ``a >= lamL > 0`` in the gain
+       unit.
    * - R5
      - With ``fabric_rst_n`` released through a two-stage synchronizer, the
        slave shows ``ahb_hreadyout`` high while still in reset, so a transfer
@@ -165,8 +168,8 @@ fixes in. Every fix below is part of the *Dereverberator specification*.
      - serious
      - Diagonal kept at or above D = 2^-20 when written. ``Re(x^H u)``
        clamped at 0, so ``a >= lamL``.
-     - ``singular``, with the assertion that every diagonal element is at
-       least D. The model's own checks.
+     - ``singular``, bit-exact against the model, which stops on a diagonal
+       element below D.
    * - S3
      - A fabric reset alone leaves the core with a stale or corrupted
        configuration. Registers that reset while the core samples them can
@@ -187,5 +190,18 @@ fixes in. Every fix below is part of the *Dereverberator specification*.
      - serious
      - The diagonal is compared with H = C/2, the smallest legal
        ``lambda * C``.
-     - ``lambdastep``, with ``|P_ij| <= C`` asserted on every update. The
-       model's own checks.
+     - ``lambdastep``, bit-exact against the model, which stops on
+       ``|P_ij| > C``. The model's test of a lambda step near the threshold.
+   * - P1
+     - Found at the first placement, on the plan's floorplan of four macro
+       rows. Between the two logic bands only two vertical channels beside the
+       back-to-back middle rows are open, 150 um wide at the two-lane outline.
+       Global routing ran 88,000 tracks over capacity on 36,700 gcell edges,
+       most of it in those channels and over the middle rows.
+     - serious
+     - Two stacks of six macros on the west and east edges, paired back to
+       back so that each pin edge faces a horizontal channel that opens into
+       the centre column. No wire has to cross between logic areas.
+     - Placement and global route records in ``runs/`` (23,000 tracks over
+       capacity on 1,400 edges with the stacks), and
+       ``scripts/check_floorplan.py`` in CI.

@@ -219,7 +219,9 @@ Units and pipeline
 Lanes
 -----
 
-``LANES`` is 3 and may be set from 2 to 4. A lane takes one term a cycle and
+``LANES`` may be set from 2 to 4 and is 2. Two lanes give 123,000 cells at
+synthesis, nearest the planned 105,000, where three give 157,000 and four
+189,000 (run record *Lane count*). A lane takes one term a cycle and
 passes it through these stages, counted from the cycle c in which it enters:
 
 .. list-table::
@@ -268,23 +270,25 @@ Schedule
      - 32
    * - P update (upper triangle)
      - 136
-   * - output scaling and other single terms
-     - 5
+   * - output scaling
+     - 2
    * - total
-     - 477
+     - 474
 
-The 477 operations take 159 cycles on three lanes, 239 on two and 120 on four.
+The schedule generator places the 474 operations in 237 cycles a band on two
+lanes, 162 on three and 129 on four, with the bubbles that the accumulation
+spacing, the gain path and the bank map leave.
 The gain path of band b (drain of the last ``u``, reduction, reciprocal and
 broadcast) takes about 60 cycles and runs alongside ``P x`` of band b+1, which
 is why the per-band vectors are double-buffered. The k, G and P updates of
 band b share a slot with ``P x`` and the error sums of band b+1, so the outputs
 of band b leave during band b+1.
 
-With three lanes the budget is 210 cycles a band. A frame then takes 32 slots
-and the last band's gain path, update and lane pipeline alone, about
-32 x 210 + 60 + 62 + 13 = 6,855 cycles, within the 7,000-cycle budget from the
-last input beat of a frame to its last output beat. With two lanes the frame
-budget is 10,000 cycles. Both are a small part of the 64,000-cycle hop, so the
+The budgets scale with the lane count: 630 / LANES cycles a band, and
+21,000 / LANES but at most 10,000 cycles from the last input beat of a frame to
+its last output beat. At two lanes that is 315 cycles a band and 10,000 a frame.
+A frame takes 33 slots (the last holds the last band's update alone), and the
+testbench's workload run measures 237 cycles a band and 8,521 a frame. Both are a small part of the 64,000-cycle hop, so the
 lanes, crossbar and P and G banks are clock-gated between frames.
 
 The schedule stops only at a band boundary. A band starts only when the output
@@ -470,89 +474,89 @@ interface*, sections Registers and Requests that meet.
 Floorplan
 =========
 
-The outline is a rectangle 1.4 times as wide as tall at 66% starting
-utilization, counted over standard cells and macros together. It is derived
-from the cell area of the netlist with scan flip-flops, recomputed from the
-first synthesis run recorded in ``runs/``, and fixed at RTL freeze. The
-figures below are the estimate that the floorplan was designed from.
+The outline is a rectangle 1.4 times as wide as tall. Its standard-cell area
+is the cell area of the synthesized netlist with every flip-flop counted at its
+scan twin (``sdfrbpq_1`` 63.5 um2 against ``dfrbpq_1`` 49 um2), placed at 66%
+utilization of the core area beside the macros. ``flow/floorplan.py``
+computes it from the netlist, and the outline is fixed at RTL freeze.
 
-.. list-table::
+.. list-table:: Outline from the first synthesis at two lanes (run record *Lane count*)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 55 45
 
    * - Quantity
-     - Estimate
+     - Value
    * - one macro, 784.48 x 191.34 um
      - 150,102 um2
    * - twelve macros
      - 1.80 mm2
-   * - standard cells with scan flip-flops (``sdfrbpq_1`` 63.5 um2 against
-       ``dfrbpq_1`` 49 um2) and the lanes' scaling stages
-     - 2.3 mm2
-   * - core area, (2.3 + 1.80) / 0.66
-     - 6.2 mm2
-   * - width x height at 1.4 to 1
-     - 2,950 x 2,100 um
-   * - channel width, (2,950 - 3 x 784.48) / 2
-     - 298 um
-   * - band height, (2,100 - 4 x 191.34) / 2
-     - 667 um, about 650 um after halos and pin strips
-   * - cell density in the bands and channels, 2.3 / (6.2 - 1.80)
-     - 52%
+   * - standard cells with scan flip-flops
+     - 2.01 mm2
+   * - core area, 2.01 / 0.66 + 1.80
+     - 4.84 mm2
+   * - core, width x height at 1.4 to 1
+     - 2,603.5 x 1,859.8 um
+   * - centre column, 2,603.5 - 2 x 784.48
+     - 1,034 um wide
+   * - channel height, (1,859.8 - 6 x 191.34) / 3
+     - 228 um
 
-The macros sit in four rows of three, abutting the west and east edges, with
-two vertical channels between them at one third and two thirds of the width.
-From north to south:
+The twelve macros stand in two stacks of six, flush with the west and east
+edges of the core. In each stack the macros are paired back to back, so that
+every pin edge faces one of three horizontal channels, and each channel is
+lined with the pin edges of two macros. The channels open into the centre
+column, which holds the datapath. From north to south:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 32 20 30
+   :widths: 12 22 22 44
 
-   * - Row
-     - Content
+   * - Slot
+     - West stack
+     - East stack
      - Orientation
-     - Faces
-   * - row 1
-     - ``u_pbank_0``, ``u_pbank_1``, ``u_pbank_2``
-     - R0, pins down
-     - band A
-   * - band A
-     - logic
-     -
-     -
-   * - row 2
-     - ``u_pbank_3``, ``u_pbank_4``, ``u_pbank_5``
-     - MX, pins up
-     - band A
-   * - row 3
-     - ``u_pbank_6``, ``u_pbank_7``, ``u_pbank_8``
-     - R0, pins down
-     - band B
-   * - band B
-     - logic
-     -
-     -
-   * - row 4
-     - ``u_gbank_0``, ``u_hist``, ``u_gbank_1``
-     - MX, pins up
-     - band B
+   * - 0
+     - ``u_pbank_0``
+     - ``u_pbank_4``
+     - R0, pins down into channel 1
+   * - 1
+     - ``u_pbank_1``
+     - ``u_pbank_5``
+     - MX, pins up into channel 1
+   * - 2
+     - ``u_pbank_2``
+     - ``u_pbank_6``
+     - R0, pins down into channel 2
+   * - 3
+     - ``u_pbank_3``
+     - ``u_pbank_7``
+     - MX, pins up into channel 2
+   * - 4
+     - ``u_gbank_0``
+     - ``u_pbank_8``
+     - R0, pins down into channel 3
+   * - 5
+     - ``u_hist``
+     - ``u_gbank_1``
+     - MX, pins up into channel 3
 
-Rows 2 and 3 are placed back to back. Macros stay in R0 or MX so that their
-Metal4 supply pins are crossed by the horizontal Metal5 straps. The channels
-join the two bands and carry all crossbar traffic between them on Metal2 and
-Metal4, because Metal5 runs horizontally and nothing routes round the rows. At
-0.48 um pitch a 298 um channel has 1,242 tracks on the two layers, or 2,485 in
-both channels. Counting 60% of them as usable, the estimated 850 crossing wires
-at three lanes take 57% and about 1,250 at four lanes take 84%. The bank map
-keeps most crossbar traffic within one band, and the first placement and global
-route judge the channel mouths and the crossing count. If they overflow, the
-floorplan or the bank map is redesigned.
+Macros stay in R0 or MX so that their Metal4 supply pins are crossed by the
+horizontal Metal5 straps. A macro blocks Metal1 to Metal4, so nothing routes
+across a stack except on Metal5. Every path from a bank to the lanes therefore
+runs along its channel, on Metal3 and Metal5, into the centre column. A
+228 um channel holds 543 tracks on each of Metal3 and Metal5 at 0.42 um, for
+the pins of two macros (at most 140 signal pins each, ties included).
 
-Lanes are split between the bands to balance their density, and the vector
-registers and the gain path are placed near the channels. The input framer and
-the history bank's logic are placed in band B. The read-data, write-data and
-address registers of each macro and their hold buffers are placed by script in
-a strip along its pin edge.
+The plan's first floorplan, four rows of three macros with the two middle rows
+back to back, left the traffic between the logic bands to two vertical
+channels beside the middle rows. At two lanes those channels were 150 um wide,
+and global routing at placement ran 88,000 tracks over capacity on 36,700
+gcell edges. The two stacks need no crossing between logic areas, and the same
+netlist ran 23,000 tracks over on 1,400 edges (run record *Floorplan*).
+
+The read-data, write-data and address registers of each macro are placed by
+script in a strip of six rows along its pin edge, and the hold buffers into
+the macro go in the same strip.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -561,14 +565,14 @@ a strip along its pin edge.
    * - Edge
      - Ports
    * - north
-     - AHB-Lite, ``irq_frame``, ``fabric_clk``, ``fabric_rst_n``, at a
-       channel mouth
+     - AHB-Lite, ``irq_frame``, ``fabric_clk``, ``fabric_rst_n``, over the
+       centre column
    * - south
-     - ``core_clk``, ``core_rst_n``, test ports, at a channel mouth
+     - ``core_clk``, ``core_rst_n``, test ports, under the centre column
    * - west
-     - input stream, at the height of band B
+     - input stream, at the mouth of channel 3, beside the history bank
    * - east
-     - output stream
+     - output stream, at the mouth of the east channel 2
 
 Metal1 to Metal5 carry signals. The grid uses Metal1 rails, Metal5 straps
 (also over the macros) and TopMetal1 straps, which are the block's supply pins.
