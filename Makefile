@@ -29,6 +29,7 @@ export LIBS_SLOW := $(LIB_SLOW) $(MACRO_LIB_SLOW)
 export FLOW_THREADS := $(THREADS)
 
 include tools/flow.mk
+include tools/sim.mk
 
 # A stage runs when the hash of its inputs and command differs from its stamp, whatever the file dates say.
 define stage
@@ -46,9 +47,13 @@ define stage
 	fi
 endef
 
-.PHONY: all libs synth floorplan place pictures check-floorplan equivalence ci-flow lanes lanes-one clean FORCE
+.PHONY: all test libs synth floorplan place pictures check-floorplan check-cells check-scan check-xprop equivalence \
+	ci-flow signoff lanes lanes-one clean FORCE
 
 all: ci-flow
+
+test:
+	tests/run_tests.sh
 
 ci-flow: check-floorplan equivalence
 
@@ -99,6 +104,17 @@ $(FLOW)/pictures.stamp: $(FLOW)/place.stamp FORCE
 
 $(FLOW)/equivalence.stamp: $(FLOW)/place.stamp FORCE
 	$(call stage,$< $(FLOW)/synth/$(TOP).v $(FLOW)/place/$(TOP).v $(RTL) $(EQUIVALENCE_JOBS),$(equivalence_command))
+
+# every netlist and layout of the flow against the approved cell list
+check-cells: $(FLOW)/place.stamp
+	python3 scripts/approved_report.py $(FLOW)/synth/$(TOP).v
+	python3 scripts/approved_report.py $(FLOW)/place/$(TOP).def
+
+check-scan: $(FLOW)/place.stamp
+	python3 tests/scan/run_scan.py $(FLOW)/place/$(TOP).v --record $(FLOW)/place/place.log
+
+check-xprop: $(FLOW)/place.stamp
+	$(MAKE) --no-print-directory xprop-rtl xprop-netlist NETLIST=$(FLOW)/place/$(TOP).v
 
 check-floorplan: $(FLOW)/place.stamp
 	python3 scripts/check_floorplan.py --def $(FLOW)/place/$(TOP).def --geometry $(FLOW)/floorplan/geometry.json \

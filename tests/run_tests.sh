@@ -1,0 +1,31 @@
+#!/bin/bash
+# unit, model and generator tests; prints one line per test and the totals
+cd "$(dirname "$0")/.."
+mkdir -p build/tests
+passed=0
+failed=0
+failures=""
+
+run() {
+  name=$1
+  shift
+  if "$@" > build/tests/$name.log 2>&1; then
+    echo "pass  $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (build/tests/$name.log)"
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+}
+
+run fp_model python3 tests/unit/fp/check_model.py 1 200000
+run model python3 model/test_model.py
+run cases python3 tests/gen_cases.py --check
+run schedule python3 scripts/gen_schedule.py --dry-run
+run fp_units make -C tests/unit/fp
+run core make -C tests/unit/core all
+run periphery tests/unit/periph/run.sh
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
