@@ -22,7 +22,8 @@ run() {
 run fp_model python3 tests/unit/fp/check_model.py 1 200000
 run model python3 model/test_model.py
 run cases python3 tests/gen_cases.py --check
-run schedule python3 scripts/gen_schedule.py --dry-run
+run schedule python3 scripts/gen_schedule.py --out build/tests/schedule_pkg.sv
+run schedule_current cmp rtl/schedule_pkg.sv build/tests/schedule_pkg.sv
 run fp_units make -C tests/unit/fp
 run core make -C tests/unit/core all
 run periphery tests/unit/periph/run.sh

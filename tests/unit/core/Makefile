@@ -22,13 +22,11 @@ run: $(OBJ)/Vtb_band_core $(VECTORS)/count.hex
 	$(OBJ)/Vtb_band_core +verilator+seed+$(SEED) +CASE=$(VECTORS) | tee $(BUILD)/run_$(CASE)_l$(LANES)_s$(STALL)$(TAG).log
 	@grep -q '^PASS' $(BUILD)/run_$(CASE)_l$(LANES)_s$(STALL)$(TAG).log
 
-$(ROOT)/rtl/schedule_pkg.sv: $(ROOT)/scripts/gen_schedule.py
-	cd $(ROOT) && python3 scripts/gen_schedule.py
-
 $(VECTORS)/count.hex: make_vectors.py $(ROOT)/model/dereverb_model.py $(ROOT)/model/fp32.py
 	python3 make_vectors.py $(CASE) --frames $(FRAMES) --seed $(SEED) $(if $(RESET),--reset-at $(RESET)) --out $(VECTORS)
 
 $(OBJ)/Vtb_band_core: tb_band_core.sv $(RTL)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
 	  +define+FUNCTIONAL -GLANES=$(LANES) -GSTALL=$(STALL) \
 	  --top-module tb_band_core -Mdir $(OBJ) $(RTL) $(MODELS) tb_band_core.sv > $(OBJ).build.log 2>&1 \
