@@ -133,5 +133,7 @@ lanes-one:
 	@$(call synth_command,$(LANES_DIR)) && python3 flow/cell_count.py --netlist $(LANES_DIR)/$(TOP).v \
 	  --liberty $(LIB_SLOW) --json $(LANES_DIR)/cells.json > $(LANES_DIR)/cells.txt
 
+include flow/backend.mk
+
 clean:
 	rm -rf $(FLOW) $(APPROVED)

@@ -1,0 +1,111 @@
+source flow/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# libraries of both corners
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(MACRO_LEF)
+foreach lib [concat $::env(LIBS_SLOW) $::env(LIBS_FAST)] {
+  read_liberty $lib
+}
+read_db $::env(ROUTED).odb
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+define_scene func_slow -mode func -liberty $::env(LIBS_SLOW)
+define_scene func_fast -mode func -liberty $::env(LIBS_FAST)
+define_scene shift_slow -mode shift -liberty $::env(LIBS_SLOW)
+define_scene shift_fast -mode shift -liberty $::env(LIBS_FAST)
+set_mode func
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+proc report_ends {file} {
+  set out [open $file w]
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach delay {max min} {
+      with_output_to_variable text {report_checks -path_delay $delay -scenes $scene -format end -group_path_count 5}
+      puts $out "$scene $delay\n[string trim $text]"
+    }
+  }
+  foreach delay {max min} {
+    with_output_to_variable text {report_tns -$delay -digits 3}
+    puts $out [string trim $text]
+  }
+  close $out
+}
+
+# timing on the extracted routes
+extract_parasitics -for_timing -ext_model_file $rules
+report_ends $reports/before.txt
+
+# cells as they stand, to find what the repair touches
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getMaster] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.1
+
+# only new and resized cells move in legalizing
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] == [$inst getMaster]
+      && [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of every net whose pins changed or moved are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) == [list [$inst getMaster] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental
+
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+set_thread_count $::env(FLOW_THREADS)
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "antenna violations: $antennas"
+
+write_db $::env(RESULT).odb
+write_def $::env(RESULT).def
+write_verilog $::env(RESULT).v
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_ends $reports/after.txt
