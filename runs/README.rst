@@ -57,6 +57,15 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - 22,943 tracks, 1,379 edges
      - not run
      - 68.1%
+   * - stacks-2 tree
+     - *Clock tree*
+     - clock tree
+     - +0.36
+     - 0
+     - +0.01
+     - 7,168 edges over adjusted capacity
+     - not run
+     - 81% with macros
 
-Hold is not judged before the clock tree is built. No run has reached detailed
-routing yet, so no DRC count exists.
+Hold is not judged before the clock tree is built. No landed run has reached
+detailed routing yet, so no DRC count exists.
