@@ -28,14 +28,19 @@ EQUIVALENCE_JOBS := tools/eqcheck/rtl.yaml tools/eqcheck/layout.yaml
 EQ_DIR = $(shell mkdir -p $(FLOW) && cd $(FLOW) && pwd -P)/equivalence
 EQ_LIBS = $(realpath $(LIB_SLOW))", "$(realpath $(MACRO_LIB_SLOW))
 drop_scan_out = perl -0pe 's/,\s*scan_out\b//; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' $(1) > $(2)
-eqcheck_job = sed -e 's|@LIBS@|$(EQ_LIBS)|' -e 's|@TOP@|$(TOP)|g' tools/eqcheck/$(1).yaml > $(EQ_DIR)/$(1).yaml
+eqcheck_job = sed -e 's|@LIBS@|$(EQ_LIBS)|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
+	tools/eqcheck/$(1).yaml > $(EQ_DIR)/$(1).yaml
+eqcheck_run = { start=$$(date +%s); $(EQUIVALENCE) --config $(1).yaml > $(1).out 2>&1 || { tail -12 $(1).out; exit 1; }; \
+	echo "$(1): $$(grep -o 'Verdict: [A-Z-]*' $(1).out | tail -1) in $$(( $$(date +%s) - start )) s"; }
+
+# rtl.yaml lets an x of the reference take any value, so an undriven net or a z in the RTL would pass unseen
 equivalence_command = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs \
-	&& $(SYNTHESIS) ref --top $(TOP) --lib $(LIB_SLOW) --lib $(MACRO_LIB_SLOW) --remove-port scan_out \
-	   -o $(EQ_DIR)/inputs/reference.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	&& { $(SYNTHESIS) ref --top $(TOP) --lib $(LIB_SLOW) --lib $(MACRO_LIB_SLOW) --remove-port scan_out \
+	     --findings $(EQ_DIR)/findings.txt -o $(EQ_DIR)/inputs/reference.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	     || { tail -5 $(EQ_DIR)/ref.log; exit 1; }; } \
+	&& { ! grep -E '^(undriven|z) ' $(EQ_DIR)/findings.txt || { echo "undriven nets or z in the RTL"; exit 1; }; } \
 	&& $(call drop_scan_out,$(FLOW)/synth/$(TOP).v,$(EQ_DIR)/inputs/synth.v) \
 	&& $(call drop_scan_out,$(FLOW)/place/$(TOP).v,$(EQ_DIR)/inputs/netlist.v) \
 	&& cp -r $(FLOW)/synth/stages $(EQ_DIR)/inputs/stages \
 	&& $(call eqcheck_job,layout) && $(call eqcheck_job,rtl) \
-	&& cd $(EQ_DIR) \
-	&& { $(EQUIVALENCE) --config layout.yaml > layout.out 2>&1 || { tail -5 layout.out; exit 1; }; } \
-	&& { $(EQUIVALENCE) --config rtl.yaml > rtl.out 2>&1 || { tail -5 rtl.out; exit 1; }; }
+	&& cd $(EQ_DIR) && $(call eqcheck_run,layout) && $(call eqcheck_run,rtl)
