@@ -73,7 +73,9 @@
       "+test=regs",
       "+test=bandreset",
       "+test=singular",
-      "+test=lambdastep"
+      "+test=lambdastep",
+      "+test=floor",
+      "+test=runahead"
     ]
   },
   "spec": "doc/specification.rst",

@@ -386,7 +386,9 @@ Frame done, the frame count, ``HOLD`` and the error events reach the
 registers by a second handshake. ``BUSY``, ``HOLD``, ``FRAME_COUNT``, the
 sticky error bits and ``IRQ_STATUS`` therefore follow the core with a delay,
 which is bounded in the *Dereverberator specification*, section Crossings,
-at 24 ``fabric_clk`` periods.
+at 24 ``fabric_clk`` periods. The status handshake opens only for a new event
+and after a reset, so ``FRAME_COUNT`` shows a finished frame within
+4 ``fabric_clk`` periods of ``BUSY`` reading 0 for it.
 
 
 Resets

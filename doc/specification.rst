@@ -205,8 +205,8 @@ Units and pipeline
      - Static schedule of lane operations and bank accesses, generated for
        the lane count by ``scripts/gen_schedule.py``.
    * - ``output_framer``
-     - AXI4-Stream master for 64 beats a frame, with an 8-word FIFO, and the
-       conversion to Q1.15.
+     - AXI4-Stream master for 64 beats a frame, with an 8-word FIFO that
+       counts the word on ``m_axis_tdata``, and the conversion to Q1.15.
    * - ``ahb_regs``
      - AHB-Lite registers on the fabric clock and both clock-domain
        crossings.
