@@ -55,7 +55,7 @@ all: ci-flow
 test:
 	tests/run_tests.sh
 
-ci-flow: check-floorplan equivalence
+ci-flow: check-floorplan check-cells equivalence
 
 libs: $(FLOW)/libs.stamp
 synth: $(FLOW)/synth.stamp
@@ -102,19 +102,24 @@ $(FLOW)/pictures.stamp: $(FLOW)/place.stamp FORCE
 	     $(call picture_command,flow/picture.tcl,$(FLOW)/pictures/pictures.log) \
 	  && cp $(FLOW)/place/congestion.png $(FLOW)/pictures/congestion.png)
 
-$(FLOW)/equivalence.stamp: $(FLOW)/place.stamp FORCE
-	$(call stage,$< $(FLOW)/synth/$(TOP).v $(FLOW)/place/$(TOP).v $(RTL) $(EQUIVALENCE_JOBS),$(equivalence_command))
+# the last netlist of the flow, after routing and the ECO, against the synthesized netlist and the RTL
+EQUIVALENCE_NETLIST := $(FLOW)/finish/$(TOP).v
+$(FLOW)/equivalence.stamp: $(FLOW)/finish.stamp FORCE
+	$(call stage,$< $(FLOW)/synth/$(TOP).v $(EQUIVALENCE_NETLIST) $(RTL) $(EQUIVALENCE_JOBS),$(equivalence_command))
 
 # every netlist and layout of the flow against the approved cell list
-check-cells: $(FLOW)/place.stamp
+check-cells: $(FLOW)/finish.stamp
 	python3 scripts/approved_report.py $(FLOW)/synth/$(TOP).v
 	python3 scripts/approved_report.py $(FLOW)/place/$(TOP).def
+	python3 scripts/approved_report.py $(FLOW)/cts/$(TOP).def
+	python3 scripts/approved_report.py $(FLOW)/finish/$(TOP).def
 
-check-scan: $(FLOW)/place.stamp
-	python3 tests/scan/run_scan.py $(FLOW)/place/$(TOP).v --record $(FLOW)/place/place.log
+# scan shift and the four-state reset check on the last netlist of the flow
+check-scan: $(FLOW)/finish.stamp
+	python3 tests/scan/run_scan.py $(FLOW)/finish/$(TOP).v --record $(FLOW)/place/place.log
 
-check-xprop: $(FLOW)/place.stamp
-	$(MAKE) --no-print-directory xprop-rtl xprop-netlist NETLIST=$(FLOW)/place/$(TOP).v
+check-xprop: $(FLOW)/finish.stamp
+	$(MAKE) --no-print-directory xprop-rtl xprop-netlist NETLIST=$(FLOW)/finish/$(TOP).v
 
 check-floorplan: $(FLOW)/place.stamp
 	python3 scripts/check_floorplan.py --def $(FLOW)/place/$(TOP).def --geometry $(FLOW)/floorplan/geometry.json \
@@ -134,6 +139,11 @@ lanes-one:
 	  --liberty $(LIB_SLOW) --json $(LANES_DIR)/cells.json > $(LANES_DIR)/cells.txt
 
 include flow/backend.mk
+
+# the whole sign-off from a clean checkout, then the project's own checks on the final layout
+signoff: $(FLOW)/gds.stamp
+	signoff run signoff/dereverb.toml -j 8
+	$(MAKE) --no-print-directory check-floorplan check-cells check-scan check-xprop equivalence
 
 clean:
 	rm -rf $(FLOW) $(APPROVED)

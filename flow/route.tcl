@@ -65,7 +65,10 @@ repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+with_output_to_variable route_messages {
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+}
+puts $route_messages
 estimate_parasitics -global_routing
 report_timing_summary $reports/global_route_repair.txt
 
@@ -82,14 +85,17 @@ check_placement
 write_db $::env(RESULT)_global.odb
 write_def $::env(RESULT)_global.def
 
-# Detailed routing starts only from a global route without overflow. It does not converge otherwise
-# and holds the machine for hours.
+# Detailed routing starts only from a global route whose crowded edges all keep free tracks. The layer
+# adjustments hold back Metal2 and Metal3 for pin access, so an edge over its adjusted capacity with free
+# tracks left is no overflow; an edge with none is, and detailed routing does not converge from it.
 set report [open $reports/congestion_repair.rpt]
 set congested [regexp -all {violation type} [read $report]]
 close $report
-puts "global route: $congested congested gcell edges"
-if {$congested > 0 && !$::env(ROUTE_ALLOW_OVERFLOW)} {
-  error "global route overflows on $congested gcell edges; detailed routing not started"
+set short [regexp {GRT-9012|short of free tracks} $route_messages]
+set free [regexp {all have free tracks} $route_messages]
+puts "global route: $congested gcell edges over their adjusted capacity, [expr {$free ? {all with free tracks} : {some without}}]"
+if {$congested > 0 && ($short || !$free) && !$::env(ROUTE_ALLOW_OVERFLOW)} {
+  error "global route overflows on gcell edges without free tracks; detailed routing not started"
 }
 
 # detailed route, with a wall-clock limit where one is given

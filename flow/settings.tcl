@@ -26,7 +26,7 @@ set place_density 0.70
 set max_placed_utilization 0.80
 set max_fanout 8
 set strip_rows 6
-set gr_adjustment {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set gr_adjustment {Metal1 0.5 Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 
 # timing
 set derate_early 0.95

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/dereverb.v"
-def = "build/flow/final/dereverb.def"
-gds = "build/flow/final/dereverb.gds"
+def = "build/flow/finish/dereverb.def"
+gds = "build/flow/gds/dereverb.gds"
 
 [[mode]]
 name = "func"
