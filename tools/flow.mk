@@ -40,7 +40,7 @@ equivalence_command = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs \
 	     || { tail -5 $(EQ_DIR)/ref.log; exit 1; }; } \
 	&& { ! grep -E '^(undriven|z) ' $(EQ_DIR)/findings.txt || { echo "undriven nets or z in the RTL"; exit 1; }; } \
 	&& $(call drop_scan_out,$(FLOW)/synth/$(TOP).v,$(EQ_DIR)/inputs/synth.v) \
-	&& $(call drop_scan_out,$(FLOW)/place/$(TOP).v,$(EQ_DIR)/inputs/netlist.v) \
+	&& $(call drop_scan_out,$(EQUIVALENCE_NETLIST),$(EQ_DIR)/inputs/netlist.v) \
 	&& cp -r $(FLOW)/synth/stages $(EQ_DIR)/inputs/stages \
 	&& $(call eqcheck_job,layout) && $(call eqcheck_job,rtl) \
 	&& cd $(EQ_DIR) && $(call eqcheck_run,layout) && $(call eqcheck_run,rtl)
