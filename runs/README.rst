@@ -66,6 +66,15 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - 7,168 edges over adjusted capacity
      - not run
      - 81% with macros
+   * - stacks-2 routed
+     - *Routing*
+     - GDS
+     - +0.02
+     - 0
+     - +0.13
+     - 1,251 edges over adjusted capacity, all with free tracks
+     - 0
+     - 82% with macros
 
-Hold is not judged before the clock tree is built. No landed run has reached
-detailed routing yet, so no DRC count exists.
+Hold is not judged before the clock tree is built. WNS, TNS and hold of the
+routed run are the flow's own extraction; DRC there is the router's count.
