@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: all test libs synth floorplan place pictures check-floorplan check-cells check-scan check-xprop equivalence \
+.PHONY: all test libs synth floorplan place pictures check-floorplan check-cells check-scan check-xprop check-grid equivalence \
 	ci-flow signoff lanes lanes-one clean FORCE
 
 all: ci-flow
@@ -140,10 +140,16 @@ lanes-one:
 
 include flow/backend.mk
 
+# the grid's currents from the sign-off IR run against the LEF's DC limits
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+check-grid:
+	python3 scripts/grid_current.py --lef $(TECH_LEF) --def $(FLOW)/finish/$(TOP).def --macro-lef $(MACRO_LEF) \
+	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+
 # the whole sign-off from a clean checkout, then the project's own checks on the final layout
 signoff: $(FLOW)/gds.stamp
-	signoff run signoff/dereverb.toml -j 8
-	$(MAKE) --no-print-directory check-floorplan check-cells check-scan check-xprop equivalence
+	signoff run signoff/dereverb.toml -j 8 --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory check-floorplan check-cells check-scan check-xprop check-grid equivalence
 
 clean:
 	rm -rf $(FLOW) $(APPROVED)
