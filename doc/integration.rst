@@ -213,39 +213,36 @@ down to those pins adds to it and must be budgeted at chip level.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the final routed database into
-``build/handoff/``. ``make signoff`` rebuilds the block from a clean checkout
-and runs every sign-off check. Until the block is signed off, the views come
-from the best routed database, and the table of runs in ``runs/`` gives its
-status.
+The flow writes the views from the final routed database. ``make gds``
+builds them all from a clean checkout, and ``make signoff`` then runs every
+sign-off check. Until the block is signed off, the views come from the best
+routed database, and the table of runs in ``runs/`` gives its status.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 38 40
 
    * - View
-     - File
+     - File under ``build/flow``
      - Content
    * - GDS
-     - ``dereverb.gds``
+     - ``gds/dereverb.gds``
      - layout with the cell and macro layouts merged
-   * - LEF
-     - ``dereverb.lef``
-     - outline, pins, supply pins on TopMetal1, obstructions on Metal1 to
-       Metal5
-   * - Liberty
-     - ``dereverb_<corner>.lib``
-     - timing model at the slow, typical and fast corners
    * - netlist
-     - ``dereverb.v``
-     - final Verilog netlist, with scan chains stitched
+     - ``finish/dereverb.v``, ``finish/dereverb_power.v``
+     - final Verilog netlist with scan chains stitched, without and with
+       supply pins
    * - SPEF
-     - ``dereverb_<corner>.spef``
-     - extracted parasitics for each corner
+     - ``finish/dereverb.spef``
+     - parasitics from the flow's extraction
    * - SDC
-     - ``dereverb_func.sdc``, ``dereverb_shift.sdc``
-     - constraints of the functional and shift modes
+     - ``finish/dereverb_func.sdc``, ``finish/dereverb_shift.sdc``
+     - constraints of the functional and shift modes as applied to the
+       layout
    * - cell report
-     - ``approved_cells.rpt``
-     - every cell of every netlist and of the layout against the approved
-       list
+     - ``finish/reports/approved.txt``
+     - every cell of the final layout against the approved list
+   * - LEF, Liberty
+     - not built yet
+     - the abstract and the timing model for each corner are still to be
+       written, each corner in a session of its own

@@ -2,10 +2,13 @@ include = "signoff/dereverb.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/dereverb.v"
-def = "build/flow/finish/dereverb.def"
-gds = "build/flow/gds/dereverb.gds"
+synth = "$flow/synth/dereverb.v"
+def = "$flow/finish/dereverb.def"
+gds = "$flow/gds/dereverb.gds"
 
 [[mode]]
 name = "func"
@@ -35,3 +38,48 @@ modes = ["func"]
 input_ns = [0.0, 11.0]
 driver = "sg13g2_buf_2"
 load_ff = 50
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a zero-wait slave of single registers takes every transfer with HTRANS[1] set; bit 0 only tells SEQ from NONSEQ"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.acknowledge", "u_config_crossing.request", "u_status_crossing.acknowledge", "u_status_crossing.request"]
+reason = "four-phase handshakes of the configuration and status transfers, each level through a bit_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta"]
+reason = "the core reset is asserted at once and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_up_sync.meta"]
+reason = "the fabric reset reaches the core domain through a bit_sync that clears the core ends of both handshakes"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.held"]
+reason = "the synchronized core reset reaches the fabric domain through a bit_sync that clears the fabric ends of both handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.transfer"]
+to = ["u_core_regs.band_request", "u_core_regs.cfg_enable", "u_core_regs.cfg_floor", "u_core_regs.cfg_lambda"]
+reason = "the transfer register is held from request to acknowledge and the core takes it only in the cycle that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.transfer"]
+reason = "the transfer register is held from request to acknowledge and the fabric takes it only in the cycle that the synchronized request opens"
+
+[[crossing]]
+scheme = "other"
+from = ["u_config_crossing.transfer"]
+to = ["scan_out"]
+reason = "scan_out is read only in shift mode; in functional mode it follows the last flip-flop of the fabric-clock chain and nothing samples it"
