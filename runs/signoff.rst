@@ -51,7 +51,8 @@ still running when this record was written.
      - two pins over the slew limit, and 115 ports without a buffer
    * - drc
      - not finished
-     - the main and extra decks were still running
+     - of the decks done, front-end, back-end and four of the extra ones are
+       clean; the wells deck gives 3,104 NW.b1 markers
 
 Worst slack by mode and corner, from the command's own extraction::
 
@@ -75,6 +76,10 @@ The misses:
   2.507 ns in both modes, on a scan input net beside the east stack.
 * Electrical, port buffers. 115 ports reach logic directly. The flow inserts
   no buffer at the ports yet.
+* DRC, NW.b1. Every marker lies at the back-to-back memory pairs (around
+  y = 620 and 1,245 um in both stacks), which the floorplan places 1.44 um
+  apart, where the rule wants 1.80 um of p-well between n-wells of different
+  nets. The floorplan must keep those pairs at least a row height apart.
 
 The own checks on the same layout: approved cells 0 exceptions on every
 netlist and layout; scan shift through 16 chains; four-state reset check on
