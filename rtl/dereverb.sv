@@ -91,12 +91,18 @@ module dereverb #(
   logic        status_idle;
   logic        status_take;
   logic [51:0] status_received;
+  logic        busy_held;
   logic        busy_seen;
+
+  // the sequencer's busy term is a gate, so it is registered once before the fabric side samples it
+  always_ff @(posedge core_clk or negedge core_rst_sync_n)
+    if (!core_rst_sync_n) busy_held <= 1'b0;
+    else busy_held <= core_busy;
 
   bit_sync u_busy_sync (
     .clk(fabric_clk),
     .rst_n(fabric_rst_n),
-    .d(core_busy),
+    .d(busy_held),
     .q(busy_seen)
   );
 

@@ -51,6 +51,11 @@ from = ["u_config_crossing.acknowledge", "u_config_crossing.request", "u_status_
 reason = "four-phase handshakes of the configuration and status transfers, each level through a bit_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["busy_held"]
+reason = "the registered busy level for the status register, through a bit_sync"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.held", "u_core_reset.meta"]
