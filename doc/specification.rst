@@ -480,7 +480,7 @@ scan twin (``sdfrbpq_1`` 63.5 um2 against ``dfrbpq_1`` 49 um2), placed at 66%
 utilization of the core area beside the macros. ``flow/floorplan.py``
 computes it from the netlist, and the outline is fixed at RTL freeze.
 
-.. list-table:: Outline from the first synthesis at two lanes (run record *Lane count*)
+.. list-table:: Outline of the frozen netlist at two lanes (``make floorplan``)
    :header-rows: 1
    :widths: 55 45
 
@@ -491,15 +491,17 @@ computes it from the netlist, and the outline is fixed at RTL freeze.
    * - twelve macros
      - 1.80 mm2
    * - standard cells with scan flip-flops
-     - 2.01 mm2
-   * - core area, 2.01 / 0.66 + 1.80
-     - 4.84 mm2
+     - 1.99 mm2
+   * - core area, 1.99 / 0.66 + 1.80
+     - 4.82 mm2
    * - core, width x height at 1.4 to 1
-     - 2,603.5 x 1,859.8 um
-   * - centre column, 2,603.5 - 2 x 784.48
-     - 1,034 um wide
-   * - channel height, (1,859.8 - 6 x 191.34) / 3
-     - 228 um
+     - 2,596.8 x 1,856.0 um
+   * - die, with 30.24 um west and east and 11.34 um north and south
+     - 2,657.28 x 1,878.66 um
+   * - centre column, 2,596.8 - 2 x 784.48
+     - 1,027.8 um wide
+   * - channel height, (1,856.0 - 6 x 191.34 - 2 x 7.56) / 3, on rows
+     - 224.5 to 232.0 um
 
 The twelve macros stand in two stacks of six, flush with the west and east
 edges of the core. In each stack the macros are paired back to back, so that
@@ -540,11 +542,21 @@ column, which holds the datapath. From north to south:
      - ``u_gbank_1``
      - MX, pins up into channel 3
 
+Macros that stand back to back are at least two rows (7.56 um) apart. Their
+n-wells reach their edges, and the well rules want 1.8 um of p-well between
+n-wells on different nets, which the first layout broke at 1.44 um.
+
+The core edge lies 30.24 um inside the die on the west and east, 20 um more
+than on the other sides. A stack can only be crossed on Metal5, so routes
+between two channels of one stack run either through the centre column or
+along the die edge. The extra margin gives those along the edge 42 more
+tracks on each of Metal2 and Metal4, outside the rows.
+
 Macros stay in R0 or MX so that their Metal4 supply pins are crossed by the
 horizontal Metal5 straps. A macro blocks Metal1 to Metal4, so nothing routes
 across a stack except on Metal5. Every path from a bank to the lanes therefore
 runs along its channel, on Metal3 and Metal5, into the centre column. A
-228 um channel holds 543 tracks on each of Metal3 and Metal5 at 0.42 um, for
+224 um channel holds 534 tracks on each of Metal3 and Metal5 at 0.42 um, for
 the pins of two macros (at most 140 signal pins each, ties included).
 
 The plan's first floorplan, four rows of three macros with the two middle rows

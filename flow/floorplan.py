@@ -94,10 +94,11 @@ def main():
     # outline
     # utilization holds; where the channels would fall below their least height, the outline grows taller
     least_width = 2 * macro_width + float(settings["min_centre_width"])
-    least_height = 6 * macro_height + 3 * float(settings["min_channel_height"])
+    back_gap = float(settings["macro_back_gap"])
+    least_height = 6 * macro_height + 3 * float(settings["min_channel_height"]) + 2 * back_gap
     core_width = snap(max(math.sqrt(core_area * aspect), least_width), site_width, up=True)
     core_height = snap(max(core_area / core_width, least_height), row_height, up=True)
-    core_x = snap(margin, site_width, up=True)
+    core_x = snap(margin + float(settings["edge_corridor"]), site_width, up=True)
     core_y = snap(margin, row_height, up=True)
     die_width = round(core_x * 2 + core_width, 4)
     die_height = round(core_y * 2 + core_height, 4)
@@ -105,11 +106,11 @@ def main():
     # two stacks of six memories on the west and east edges, pins facing three channels each
     # memory pairs between channels sit back to back, so every channel is lined with pins on both sides
     stack_x = {"west": core_x, "east": core_x + snap(core_width - macro_width, site_width)}
-    channel = (core_height - 6 * macro_height) / 3
+    channel = (core_height - 6 * macro_height - 2 * back_gap) / 3
     slot_y = []
     top = core_y + core_height
     for pair in range(3):
-        upper = snap(top - macro_height, row_height)
+        upper = snap(top - macro_height - (back_gap if pair else 0), row_height)
         lower = snap(upper - channel - macro_height, row_height)
         slot_y += [upper, lower]
         top = lower

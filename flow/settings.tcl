@@ -5,6 +5,10 @@ set core_margin 10.08
 set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_halo 10.0
 set macro_pin_clearance 2.0
+# n-wells of memories standing back to back must keep 1.8 um of p-well between them
+set macro_back_gap 7.56
+# the west and east margins carry the vertical routes between a stack's channels, which cannot cross the memories
+set edge_corridor 20.16
 set min_centre_width 900.0
 set min_channel_height 150.0
 set pin_pitch 1.44
@@ -25,10 +29,14 @@ set synchronizer_modules {bit_sync reset_sync}
 set place_density 0.70
 set max_placed_utilization 0.80
 set max_fanout 8
+set port_buffer sg13g2_buf_4
+set macro_diode sg13g2_antennanp
 set strip_rows 6
 set gr_adjustment {Metal1 0.5 Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 
 # timing
+# slew and load repair aims this many percent under the limits, for the gap between the two extractions
+set slew_margin 10
 set derate_early 0.95
 set derate_late 1.05
 

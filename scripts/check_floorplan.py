@@ -208,6 +208,19 @@ def main():
     report.check("channels", not channel_faults, "; ".join(channel_faults) or
                  f"{len(geometry['channels'])} channels of at least {least} um, each between two pin edges")
 
+    # memories standing back to back keep a gap for the p-well between their n-wells
+    gap_faults = []
+    back_gap = float(settings["macro_back_gap"])
+    for side, _ in MACRO_STACKS:
+        stack = sorted((m for m in geometry["macros"] if m["stack"] == side), key=lambda m: m["y"])
+        for lower, upper in zip(stack, stack[1:]):
+            if lower["pins"] == "down" and upper["pins"] == "up":
+                gap = upper["y"] - lower["y"] - geometry["macro_size"][1]
+                if gap < back_gap - 0.001:
+                    gap_faults.append(f"{lower['role']} and {upper['role']} {gap:.2f} um apart")
+    report.check("back-to-back gaps", not gap_faults, "; ".join(gap_faults) or
+                 f"memories back to back stand at least {back_gap} um apart")
+
     # pin sides
     die = [v / units for v in design["die"]]
     centre = geometry["centre"]
