@@ -147,8 +147,9 @@ check-grid:
 	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
 
 # the whole sign-off from a clean checkout, then the project's own checks on the final layout
-signoff: $(FLOW)/gds.stamp
-	signoff run signoff/dereverb.toml -j 8 --out $(SIGNOFF_OUT)
+SIGNOFF_FLAGS ?=
+signoff: $(FLOW)/gds.stamp $(FLOW)/views.stamp
+	signoff run signoff/dereverb.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-floorplan check-cells check-scan check-xprop check-grid equivalence
 
 clean:

@@ -12,7 +12,7 @@ export SDC_FUNC SDC_SHIFT ROUTE_THREADS ROUTE_ALLOW_OVERFLOW ROUTE_TIME_LIMIT
 
 include tools/backend.mk
 
-.PHONY: cts route finish gds eco
+.PHONY: cts route finish gds eco views
 
 cts: $(FLOW)/cts.stamp
 route: $(FLOW)/route.stamp
@@ -28,7 +28,7 @@ $(FLOW)/cts.stamp: $(FLOW)/place.stamp FORCE
 	     $(call backend_command,flow/cts.tcl,$(FLOW)/cts/cts.log))
 
 $(FLOW)/route.stamp: $(FLOW)/cts.stamp FORCE
-	$(call stage,$< $(FLOW)/cts/$(TOP).odb flow/route.tcl $(BACKEND_INPUTS),mkdir -p $(FLOW)/route/reports \
+	$(call stage,$< $(FLOW)/cts/$(TOP).odb flow/route.tcl flow/macro_diodes.tcl $(BACKEND_INPUTS),mkdir -p $(FLOW)/route/reports \
 	  && CTS=$(FLOW)/cts/$(TOP) RESULT=$(FLOW)/route/$(TOP) \
 	     REPORTS=$(FLOW)/route/reports $(call backend_command,flow/route.tcl,$(FLOW)/route/route.log))
 
@@ -56,3 +56,18 @@ $(FLOW)/gds.stamp: $(FLOW)/finish.stamp FORCE
 	     -rd tech_file=$(FLOW)/gds/sg13g2.lyt -rd out_file=$(FLOW)/gds/$(TOP).gds \
 	     -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW)/gds/gds.log 2>&1 \
 	  || { tail -20 $(FLOW)/gds/gds.log; exit 1; })
+
+# hand-off views: GDS, LEF, a Liberty model for each corner, netlist, parasitics and constraints
+VIEW_CORNERS := slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C
+views: $(FLOW)/views.stamp
+
+$(FLOW)/views.stamp: $(FLOW)/gds.stamp FORCE
+	$(call stage,$< $(FLOW)/finish/$(TOP).odb $(FLOW)/finish/$(TOP).spef flow/views.tcl $(BACKEND_INPUTS),\
+	  rm -rf $(FLOW)/views && mkdir -p $(FLOW)/views \
+	  $(foreach pair,$(VIEW_CORNERS),&& VIEWS=$(FLOW)/views FINISHED=$(FLOW)/finish/$(TOP) \
+	     VIEW_CORNER=$(word 1,$(subst :, ,$(pair))) VIEW_LEF=$(if $(findstring slow,$(pair)),1,0) \
+	     VIEW_LIBS="$(APPROVED)/sg13g2_stdcell_approved_$(word 1,$(subst :, ,$(pair))).lib $(KIT)/sg13g2_sram/lib/$(MACRO)_$(word 2,$(subst :, ,$(pair))).lib" \
+	     $(call backend_command,flow/views.tcl,$(FLOW)/views/$(word 1,$(subst :, ,$(pair))).log)) \
+	  && cp $(FLOW)/gds/$(TOP).gds $(FLOW)/finish/$(TOP).v $(FLOW)/finish/$(TOP).spef $(FLOW)/views/ \
+	  && cp $(SDC_FUNC) $(SDC_SHIFT) $(FLOW)/views/ \
+	  && rm $(FLOW)/views/view_func.sdc)

@@ -328,7 +328,7 @@ report_stage $reports/tree
 
 # repair at both corners in both modes
 # Hold into the memories needs about 0.1 ns in hand at the fast corner once wires are extracted.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -51,6 +51,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 

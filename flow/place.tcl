@@ -25,6 +25,14 @@ global_placement -skip_initial_place -timing_driven -routability_driven -keep_re
 set strip_registers {}
 source flow/macro_strips.tcl
 
+# one buffer beside each port; the placer skips the ports that case analysis holds, so those get theirs by name
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port {test_mode scan_en} {
+  set location [lrange [dict get $pin_places $port] 1 2]
+  insert_buffer -net $port -buffer_cell $port_buffer -location $location -buffer_name ${port}_port_buffer \
+    -net_name ${port}_buffered
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

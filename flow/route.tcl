@@ -47,6 +47,8 @@ proc report_timing_summary {file} {
   puts [exec cat $file]
 }
 
+source flow/macro_diodes.tcl
+
 # global route
 # Metal2 and Metal3 carry most pin access, so their capacity is cut hardest to keep detailed routing short.
 set_routing_layers -signal $signal_layers -clock Metal2-Metal5
@@ -59,14 +61,15 @@ estimate_parasitics -global_routing
 report_timing_summary $reports/global_route.txt
 
 # repair on global routes
-global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
+# The repair moves about a thousand nets. Routed again incrementally they left a hundred gcell edges short of
+# tracks, where a whole new global route leaves none.
 with_output_to_variable route_messages {
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+  global_route -allow_congestion -congestion_report_file $reports/congestion_repair.rpt -verbose
 }
 puts $route_messages
 estimate_parasitics -global_routing
