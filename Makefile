@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: all test libs synth floorplan place pictures check-floorplan check-cells check-scan check-xprop check-grid equivalence \
+.PHONY: all test libs synth floorplan place pictures final-picture check-floorplan check-layout check-cells check-scan check-xprop check-grid equivalence \
 	ci-flow signoff lanes lanes-one clean FORCE
 
 all: ci-flow
@@ -102,6 +102,15 @@ $(FLOW)/pictures.stamp: $(FLOW)/place.stamp FORCE
 	     $(call picture_command,flow/picture.tcl,$(FLOW)/pictures/pictures.log) \
 	  && cp $(FLOW)/place/congestion.png $(FLOW)/pictures/congestion.png)
 
+# the routed layout for runs/ and the README
+final-picture: $(FLOW)/final_picture.stamp
+$(FLOW)/final_picture.stamp: $(FLOW)/finish.stamp FORCE
+	$(call stage,$< $(FLOW)/finish/$(TOP).def flow/picture.tcl,mkdir -p $(FLOW)/pictures \
+	  && PICTURE_DEF=$(FLOW)/finish/$(TOP).def PICTURE_LAYOUT=$(FLOW)/pictures/routed_full.png \
+	     $(call picture_command,flow/picture.tcl,$(FLOW)/pictures/routed.log) \
+	  && convert $(FLOW)/pictures/routed_full.png -resize 720x $(FLOW)/pictures/routed.png \
+	  && convert $(FLOW)/pictures/routed_full.png -resize 360x $(FLOW)/pictures/layout_small.png)
+
 # the last netlist of the flow, after routing and the ECO, against the synthesized netlist and the RTL
 EQUIVALENCE_NETLIST := $(FLOW)/finish/$(TOP).v
 $(FLOW)/equivalence.stamp: $(FLOW)/finish.stamp FORCE
@@ -120,6 +129,11 @@ check-scan: $(FLOW)/finish.stamp
 
 check-xprop: $(FLOW)/finish.stamp
 	$(MAKE) --no-print-directory xprop-rtl xprop-netlist NETLIST=$(FLOW)/finish/$(TOP).v
+
+# router and antenna counts, unrouted nets and the flow's own slack on the finished layout
+check-layout: $(FLOW)/finish.stamp
+	python3 scripts/check_layout.py --route $(FLOW)/route/reports/route.txt --layout $(FLOW)/finish/reports/layout.txt \
+	  --drc $(FLOW)/finish/reports/drc.rpt --timing $(FLOW)/finish/reports/timing.txt
 
 check-floorplan: $(FLOW)/place.stamp
 	python3 scripts/check_floorplan.py --def $(FLOW)/place/$(TOP).def --geometry $(FLOW)/floorplan/geometry.json \
@@ -150,7 +164,7 @@ check-grid:
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/gds.stamp $(FLOW)/views.stamp
 	signoff run signoff/dereverb.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-floorplan check-cells check-scan check-xprop check-grid equivalence
+	$(MAKE) --no-print-directory check-floorplan check-layout check-cells check-scan check-xprop check-grid equivalence
 
 clean:
 	rm -rf $(FLOW) $(APPROVED)

@@ -31,8 +31,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr cells
   }
 }
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] == "POWER" || [$net getSigType] == "GROUND"} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins > 1 && [$net getWire] == "NULL"} {
+    incr unrouted
+  }
+}
 set file [open $reports/layout.txt w]
 puts $file "antenna violations $antennas"
+puts $file "unrouted nets $unrouted"
 puts $file "instances $cells, fillers $fillers"
 close $file
 

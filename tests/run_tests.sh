@@ -27,6 +27,7 @@ run schedule_current cmp rtl/schedule_pkg.sv build/tests/schedule_pkg.sv
 run fp_units make -C tests/unit/fp
 run core make -C tests/unit/core all
 run periphery tests/unit/periph/run.sh
+run layout_check tests/unit/checks/run.sh
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
