@@ -74,16 +74,26 @@ set_max_delay 7.8125 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # scan ports
-set_input_delay {*}$core_ref 0.0 [get_ports scan_in[*]]
-set_output_delay {*}$core_ref 0.0 [get_ports scan_out[*]]
+# chains 0 to 14 are clocked by core_clk and chain 15 by fabric_clk, so each port is timed
+# against the clock of its own chain.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_ref 0.0 $core_scan_in
+set_output_delay {*}$core_ref 0.0 $core_scan_out
+set_input_delay {*}$fabric_ref 0.0 [get_ports scan_in[15]]
+set_output_delay {*}$fabric_ref 0.0 [get_ports scan_out[15]]
 # scan_in is held static outside test and reaches only the scan input of the first stage of
-# a chain, so it is bounded by one core period rather than given a budget.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_ports scan_in[*]]
+# a chain, so it is bounded by one period of that chain's clock rather than given a budget.
+set_max_delay 7.8125 -ignore_clock_latency -from $core_scan_in
+set_max_delay 20.8333 -ignore_clock_latency -from [get_ports scan_in[15]]
 # a static input has no hold relation to any clock.
 set_false_path -hold -from [get_ports scan_in[*]]
 # scan_out follows the last stage of a chain and is read only in shift, so here it is
-# bounded by one core period rather than given a budget.
-set_max_delay 7.8125 -ignore_clock_latency -to [get_ports scan_out[*]]
+# bounded by one period of that chain's clock rather than given a budget.
+set_max_delay 7.8125 -ignore_clock_latency -to $core_scan_out
+set_max_delay 20.8333 -ignore_clock_latency -to [get_ports scan_out[15]]
 # nothing outside samples scan_out in this mode, so it has no hold requirement.
 set_false_path -hold -to [get_ports scan_out[*]]
 

@@ -149,7 +149,8 @@ Ports
      - in
      - 16
      -
-     - scan chain inputs
+     - scan chain inputs; chains 0 to 14 are clocked by ``core_clk`` and
+       chain 15 by ``fabric_clk``
    * - ``scan_out``
      - out
      - 16

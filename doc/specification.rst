@@ -459,8 +459,11 @@ The timed modes are ``func`` and ``shift``. In ``shift`` both clock ports are
 driven by the tester at 50 ns, ``test_mode`` and ``scan_en`` are 1, and the
 clock gates are open. The 16 scan chains each lie in one clock domain, so no
 lockup latch is needed (the approved list has none outside the clock gate).
-The split of the chains between the domains follows the flip-flop counts of the
-first synthesis. The SRAM macros are not scanned.
+The split of the chains between the domains follows the flip-flop counts:
+15,347 flip-flops on ``core_clk`` take chains 0 to 14, and the 301 on
+``fabric_clk`` take chain 15. Each scan port is timed against the clock of its
+own chain, so no functional path crosses between the domains through a scan
+output. The SRAM macros are not scanned.
 
 
 Configuration
@@ -748,5 +751,25 @@ twelve macros give.
 RTL freeze
 ==========
 
-Not yet declared. At RTL freeze the outline is recomputed from the synthesized
-netlist and fixed, and it joins the specification's limits.
+The RTL is frozen at commit ``2ebbe85``, with ``LANES`` = 2. Its synthesized
+netlist has 122,422 cells, of which 15,648 are flip-flops, and 1.99 mm2 of
+cells with every flip-flop at its scan twin. The outline that follows from it
+is fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - die
+     - 2,657.28 x 1,878.66 um (4.99 mm2)
+   * - core
+     - 2,596.80 x 1,855.98 um, from (30.24, 11.34) um
+   * - aspect ratio of the core
+     - 1.40 to 1
+   * - starting utilization
+     - 66% of the core beside the macros
+
+A later change of the RTL needs a reason from a report, a review finding or a
+failing test, and is made as an ECO on the frozen design.

@@ -121,7 +121,7 @@ proc can_end {inst} {
 }
 
 set ordered {}
-foreach entry [lsort -integer -index 0 $chains] {
+foreach entry [lsort -index 1 [lsort -integer -index 0 $chains]] {
   lassign $entry x domain chain
   set end [expr {[llength $chain] - 1}]
   while {$end >= 0 && ![can_end [lindex $chain $end]]} {
@@ -135,17 +135,35 @@ foreach entry [lsort -integer -index 0 $chains] {
   lappend ordered [list $domain $chain]
 }
 
-# scan ports by position, west to east
+# The core_clk chains take the lowest port numbers and the fabric_clk chain the highest, so that the SDC
+# can time each scan port against the clock of its own chain. Within a domain, ports go west to east.
 proc port_x {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set box [$bterm getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 set ports {}
-for {set index 0} {$index < $scan_chains} {incr index} {
-  lappend ports [list $index [port_x "scan_in\[$index\]"]]
+set first 0
+foreach domain {core_clk fabric_clk} {
+  set count 0
+  foreach entry $ordered {
+    if {[lindex $entry 0] == $domain} {
+      incr count
+    }
+  }
+  set block_ports {}
+  for {set index $first} {$index < $first + $count} {incr index} {
+    lappend block_ports [list $index [port_x "scan_in\[$index\]"]]
+  }
+  set ports [concat $ports [lsort -integer -index 1 $block_ports]]
+  incr first $count
 }
-set ports [lsort -integer -index 1 $ports]
+if {$first != [llength $ordered]} {
+  error "scan: chains outside core_clk and fabric_clk"
+}
+if {$count != 1 || [lindex $ports end 0] != $scan_chains - 1} {
+  error "scan: the SDC takes one fabric_clk chain, on the last scan port; found $count"
+}
 
 proc output_net {inst} {
   set iterm [$inst findITerm Q]

@@ -83,12 +83,6 @@ scheme = "qualified"
 from = ["u_status_crossing.transfer"]
 reason = "the transfer register is held from request to acknowledge and the fabric takes it only in the cycle that the synchronized request opens"
 
-[[crossing]]
-scheme = "other"
-from = ["u_config_crossing.transfer"]
-to = ["scan_out"]
-reason = "scan_out is read only in shift mode; in functional mode it follows the last flip-flop of the fabric-clock chain and nothing samples it"
-
 # as at a release of a block over 10,000 cells; the extra rules more than double the time of a whole run
 [decks]
 extra_rules = false
