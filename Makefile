@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: all test libs synth floorplan place pictures final-picture check-floorplan check-layout check-cells check-scan check-xprop check-grid equivalence \
+.PHONY: all test libs synth floorplan place pictures final-picture check-floorplan check-layout check-antenna check-cells check-scan check-xprop check-grid equivalence \
 	ci-flow signoff lanes lanes-one clean FORCE
 
 all: ci-flow
@@ -135,6 +135,10 @@ check-layout: $(FLOW)/finish.stamp
 	python3 scripts/check_layout.py --route $(FLOW)/route/reports/route.txt --layout $(FLOW)/finish/reports/layout.txt \
 	  --drc $(FLOW)/finish/reports/drc.rpt --timing $(FLOW)/finish/reports/timing.txt
 
+# the kit's antenna deck, made strict at the memory edges, on the final GDS (about 45 minutes)
+check-antenna: $(FLOW)/gds.stamp
+	python3 scripts/check_antenna.py --gds $(FLOW)/gds/$(TOP).gds --top $(TOP) --work $(FLOW)/antenna
+
 check-floorplan: $(FLOW)/place.stamp
 	python3 scripts/check_floorplan.py --def $(FLOW)/place/$(TOP).def --geometry $(FLOW)/floorplan/geometry.json \
 	  --settings flow/settings.tcl --synchronizers $(FLOW)/place/synchronizers.tcl \
@@ -164,7 +168,8 @@ check-grid:
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/gds.stamp $(FLOW)/views.stamp
 	signoff run signoff/dereverb.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-floorplan check-layout check-cells check-scan check-xprop check-grid equivalence
+	$(MAKE) --no-print-directory check-floorplan check-layout check-cells check-scan check-xprop check-grid check-antenna \
+	  equivalence
 
 clean:
 	rm -rf $(FLOW) $(APPROVED)

@@ -54,3 +54,25 @@ write_reports 0 0 0.11
 grep -v unrouted $work/layout.txt > $work/layout_cut.txt
 mv $work/layout_cut.txt $work/layout.txt
 expect fail "report line missing"
+
+# the strict antenna deck: a bare plate and a plate whose diode joins only on Metal2 fail, a diode passes
+antenna() {
+  want=$1
+  case=$2
+  python3 tests/unit/checks/antenna_cases.py $case $work/$case.gds || exit 1
+  if python3 scripts/check_antenna.py --gds $work/$case.gds --top top --work $work/$case > $work/$case.txt 2>&1; then
+    got=pass
+  else
+    got=fail
+  fi
+  if [ $got != $want ]; then
+    echo "antenna $case: expected $want, got $got"
+    cat $work/$case.txt
+    exit 1
+  fi
+  echo "antenna $case: $got as expected"
+}
+
+antenna fail bare
+antenna pass diode
+antenna fail late
