@@ -39,74 +39,91 @@ proc report_ends {file} {
   close $out
 }
 
+# The sign-off extraction takes the rules' capacitance times 1.12 at the slow corner, where this flow reads
+# them as they are. On the first layout that cost up to 0.25 ns on long nets and lifted a 0.3 pF net over its
+# limit, so each round repairs setup to a margin and loads and slews to a share under their limits.
+set eco_setup_margin 0.3
+set eco_load_margin 20
+
+proc eco_round {round} {
+  global block reports rules eco_setup_margin eco_load_margin
+
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getMaster] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $eco_load_margin -cap_margin $eco_load_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin 0.1
+
+  # only new and resized cells move in legalizing
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] == [$inst getMaster]
+        && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # wires of every net whose pins changed or moved are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) == [list [$inst getMaster] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $round: [llength $touched] nets routed again"
+  global_route -end_incremental
+
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $reports/route_drc_$round.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -verbose 1
+  set_thread_count $::env(FLOW_THREADS)
+
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+
+  extract_parasitics -for_timing -ext_model_file $rules
+  report_ends $reports/round_$round.txt
+}
+
 # timing on the extracted routes
 extract_parasitics -for_timing -ext_model_file $rules
 report_ends $reports/before.txt
 
-# cells as they stand, to find what the repair touches
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getMaster] [$inst getLocation]]
-}
+# the second round takes what the first round's new wires brought
+eco_round 1
+eco_round 2
 
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.1
-
-# only new and resized cells move in legalizing
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] == [$inst getMaster]
-      && [$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# wires of every net whose pins changed or moved are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) == [list [$inst getMaster] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      lappend touched $net
-    }
-  }
-}
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $touched] nets routed again"
-global_route -end_incremental
-
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-set_thread_count $::env(FLOW_THREADS)
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "antenna violations: $antennas"
+file copy -force $reports/round_2.txt $reports/after.txt
+file copy -force $reports/route_drc_2.rpt $reports/route_drc.rpt
 
 write_db $::env(RESULT).odb
 write_def $::env(RESULT).def
 write_verilog $::env(RESULT).v
-
-extract_parasitics -for_timing -ext_model_file $rules
-report_ends $reports/after.txt
