@@ -205,3 +205,12 @@ fixes in. Every fix below is part of the *Dereverberator specification*.
      - Placement and global route records in ``runs/`` (23,000 tracks over
        capacity on 1,400 edges with the stacks), and
        ``scripts/check_floorplan.py`` in CI.
+   * - P2
+     - Found by the first whole sign-off run. Memories that stand back to
+       back were 1.44 um apart, and their n-wells, which reach their edges,
+       then have less than the 1.8 um of p-well that rule NW.b1 wants
+       between n-wells on different nets (3,104 markers).
+     - serious
+     - At least two rows (7.56 um) between memories back to back.
+     - ``scripts/check_floorplan.py`` in CI (back-to-back gaps), and the
+       DRC of the sign-off run on the second layout (*Second sign-off*).

@@ -213,36 +213,49 @@ down to those pins adds to it and must be budgeted at chip level.
 Hand-off views
 ==============
 
-The flow writes the views from the final routed database. ``make gds``
-builds them all from a clean checkout, and ``make signoff`` then runs every
-sign-off check. Until the block is signed off, the views come from the best
-routed database, and the table of runs in ``runs/`` gives its status.
+The flow writes the views from the final routed database, and ``make views``
+gathers them in ``build/flow/views``. ``make signoff`` builds them from a clean
+checkout before it runs every sign-off check. Until the block is signed off,
+the views come from the best routed database, and the table of runs in
+``runs/`` gives its status.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 38 40
 
    * - View
-     - File under ``build/flow``
+     - File under ``build/flow/views``
      - Content
    * - GDS
-     - ``gds/dereverb.gds``
+     - ``dereverb.gds``
      - layout with the cell and macro layouts merged
+   * - LEF
+     - ``dereverb.lef``
+     - abstract with every signal pin, the TopMetal1 supply straps as VDD
+       and VSS pins, and each occupied layer as an obstruction
+   * - Liberty
+     - ``dereverb_slow_1p08V_125C.lib``, ``dereverb_typ_1p20V_25C.lib``,
+       ``dereverb_fast_1p32V_m40C.lib``
+     - timing model of the functional mode, one corner a file
    * - netlist
-     - ``finish/dereverb.v``, ``finish/dereverb_power.v``
-     - final Verilog netlist with scan chains stitched, without and with
-       supply pins
+     - ``dereverb.v``; ``finish/dereverb_power.v`` with supply pins
+     - final Verilog netlist with scan chains stitched
    * - SPEF
-     - ``finish/dereverb.spef``
+     - ``dereverb.spef``
      - parasitics from the flow's extraction
    * - SDC
-     - ``finish/dereverb_func.sdc``, ``finish/dereverb_shift.sdc``
-     - constraints of the functional and shift modes as applied to the
-       layout
+     - ``func.sdc``, ``shift.sdc``
+     - constraints of the functional and shift modes
    * - cell report
      - ``finish/reports/approved.txt``
      - every cell of the final layout against the approved list
-   * - LEF, Liberty
-     - not built yet
-     - the abstract and the timing model for each corner are still to be
-       written, each corner in a session of its own
+
+Each Liberty model is written in a session that has loaded that corner
+alone, because with several corners loaded a fast model takes the slow
+clock-to-output delays and hides hold misses at the top. The models are
+timed against the functional SDC without its driving cells, which the
+integrator's own drivers replace, and with the clock tree as built, so that
+the clock pins carry its insertion delay. They read the flow's nominal
+extraction at every corner, and the memories' views of the same corner. The
+models leave out path exceptions that name ``-through`` or ``-to`` points, so
+they are tighter than the block on those paths.

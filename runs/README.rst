@@ -75,6 +75,61 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - 1,251 edges over adjusted capacity, all with free tracks
      - 0
      - 82% with macros
+   * - stacks-2 sign-off
+     - *Sign-off*
+     - sign-off
+     - +0.497
+     - 0
+     - +0.217
+     - n/a
+     - 3,104 NW.b1 (decks unfinished)
+     - 4.94 mm2 die
+   * - stacks-3 incremental
+     - *Second layout*
+     - global route
+     - -0.14
+     - -0.14
+     - +0.07
+     - 101 edges short of tracks after the repair
+     - not run
+     - 82% with macros
+   * - stacks-3 routed
+     - *Second layout*
+     - GDS
+     - +0.26
+     - 0
+     - +0.11
+     - 789 edges over adjusted capacity, all with free tracks
+     - 0
+     - 82% with macros
+   * - stacks-4 routed
+     - *Second layout*
+     - GDS
+     - +0.07
+     - 0
+     - +0.12
+     - 893 edges over adjusted capacity, all with free tracks
+     - 0
+     - 82% with macros
+   * - stacks-4 ECO
+     - *Second layout*
+     - GDS
+     - +0.31
+     - 0
+     - +0.12
+     - 893 edges over adjusted capacity, all with free tracks
+     - 0
+     - 82% with macros
+   * - stacks-4 ECO sign-off
+     - *Second sign-off*
+     - sign-off
+     - +0.254
+     - 0
+     - +0.076
+     - n/a
+     - 0 (kit's main decks)
+     - 4.99 mm2 die
 
 Hold is not judged before the clock tree is built. WNS, TNS and hold of the
-routed run are the flow's own extraction; DRC there is the router's count.
+routed runs are the flow's own extraction, and DRC there is the router's
+count. The sign-off rows take the sign-off command's extraction and decks.
