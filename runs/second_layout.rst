@@ -10,6 +10,13 @@ run between the channels of one stack along the die edge, and 1,680 antenna
 diodes beside the memory pins, because the memory views carry no antenna
 areas and the router cannot judge the nets that cross a memory edge.
 
+The floorplan check holds the gaps between memories that stand back to back.
+They come out at 9.0 um, two rows rounded to the row grid. Run with the least
+gap set to 9.5 um, the check failed on all four pairs::
+
+    FAIL  back-to-back gaps: u_gbank_0 and u_pbank_3 9.00 um apart; u_pbank_2 and
+          u_pbank_1 9.00 um apart; u_pbank_8 and u_pbank_7 9.00 um apart; ...
+
 Placement
 =========
 
