@@ -11,8 +11,8 @@ command's verdict::
     SIGNOFF PASS dereverb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The run wrote ``runs/signoff.csv``. The command's part took 34 minutes, with
-DRC done 28 minutes in. The strict antenna check then takes about 45 minutes
-more.
+DRC done 28 minutes in. The own checks took 52 minutes more, 50 of them in the
+strict antenna check, and ``make`` ended with status 0.
 
 .. list-table::
    :header-rows: 1
@@ -113,11 +113,11 @@ The project's own checks after the command:
        1.4 mA/cut (TopVia1)
    * - ``check-antenna``
      - pass
-     - 31 rules, 0 markers on the final GDS (run in the project's build of
-       the same commit; the DEF equals the clean clone's)
+     - 31 rules, 0 markers on the final GDS
    * - ``equivalence``
      - pass
-     - final netlist against the synthesized netlist and the RTL
+     - final netlist equal to the synthesized netlist (3 s) and the RTL
+       (22 s)
 
 The DRC of the main decks does not read inside the memories, and LVS takes
 them as black boxes, as the command notes. The memory timing comes from the
