@@ -11,8 +11,8 @@ command's verdict::
     SIGNOFF PASS dereverb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The run wrote ``runs/signoff.csv``. The command's part took 34 minutes, with
-DRC done 28 minutes in. The own checks took 52 minutes more, 50 of them in the
-strict antenna check, and ``make`` ended with status 0.
+DRC done 28 minutes in. The own checks took about 50 minutes more, nearly all
+in the strict antenna check, and ``make`` ended with status 0.
 
 .. list-table::
    :header-rows: 1
