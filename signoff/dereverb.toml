@@ -31,14 +31,6 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
-# fabric_rst_n is released synchronously to fabric_clk and timed from the port like the bus
-[[timing.port]]
-name = "fabric_rst_n"
-modes = ["func"]
-input_ns = [0.0, 11.0]
-driver = "sg13g2_buf_2"
-load_ff = 50
-
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
