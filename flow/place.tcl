@@ -13,17 +13,16 @@ set_timing_derate -late $derate_late -cell_delay
 set_timing_derate -late $derate_late -net_delay
 set_dont_use $dont_use_cells
 
-# first placement, for the scan order
-global_placement -density $place_density
-source flow/scan_stitch.tcl
-
 # the placer's own buffering strung long chains on the reset tree, so it only weights nets here
-global_placement -skip_initial_place -timing_driven -routability_driven -keep_resize_below_overflow 0 \
-  -density $place_density
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $place_density
 
 # memory pin strips; global placement moved firm strip registers away, so the strips come after it
 set strip_registers {}
 source flow/macro_strips.tcl
+
+# Chains are stitched on the final locations. Stitched before placement, the chains were pulled apart by
+# the timing-driven placement and the strips, and their long hops crowded the channel mouths.
+source flow/scan_stitch.tcl
 
 # one buffer beside each port; the placer skips the ports that case analysis holds, so those get theirs by name
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
@@ -32,6 +31,7 @@ foreach port {test_mode scan_en} {
   insert_buffer -net $port -buffer_cell $port_buffer -location $location -buffer_name ${port}_port_buffer \
     -net_name ${port}_buffered
 }
+source flow/scan_enable_tree.tcl
 
 estimate_parasitics -placement
 repair_design
