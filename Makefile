@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: all test libs synth floorplan place pictures final-picture check-floorplan check-layout check-antenna check-cells check-scan check-xprop check-grid equivalence \
+.PHONY: all test libs synth floorplan place pictures final-picture check-floorplan check-layout check-antenna check-cells check-scan check-xprop check-grid check-margin equivalence \
 	ci-flow signoff lanes lanes-one clean FORCE
 
 all: ci-flow
@@ -83,7 +83,7 @@ $(FLOW)/floorplan.stamp: $(FLOW)/synth.stamp FORCE
 	  && NETLIST=$(FLOW)/synth/$(TOP).v SDC=$(SDC_FUNC) GEOMETRY=$(FLOW)/floorplan/geometry.tcl \
 	     RESULT=$(FLOW)/floorplan/$(TOP) $(call layout_command,flow/floorplan.tcl,$(FLOW)/floorplan/floorplan.log))
 
-PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/macro_strips.tcl flow/synchronizers.py flow/congestion_map.py \
+PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/macro_strips.tcl flow/synchronizers.py flow/congestion_map.py \
 	flow/settings.tcl \
 	flow/libraries.tcl $(SDC_FUNC)
 $(FLOW)/place.stamp: $(FLOW)/floorplan.stamp FORCE
@@ -164,12 +164,23 @@ check-grid:
 	python3 scripts/grid_current.py --lef $(TECH_LEF) --def $(FLOW)/finish/$(TOP).def --macro-lef $(MACRO_LEF) \
 	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
 
+# slews and loads on the sign-off extraction at the slow corner, against 80% of the library's limits
+MARGIN_PERCENT := 20
+MARGIN_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+check-margin: $(FLOW)/finish.stamp
+	mkdir -p $(FLOW)/margin
+	$(foreach lib,$(LIBS_SLOW),perl -pe 's/(max_(?:capacitance|transition)\s*:\s*)([0-9.eE+-]+)/$$1.($$2*(100-$(MARGIN_PERCENT))\/100)/e' \
+	  $(lib) > $(FLOW)/margin/$(notdir $(lib)) &&) true
+	MARGIN_LIBS="$(addprefix $(FLOW)/margin/,$(notdir $(LIBS_SLOW)))" MARGIN_SPEF=$(MARGIN_SPEF) \
+	  MARGIN_PERCENT=$(MARGIN_PERCENT) MARGIN_REPORT=$(FLOW)/margin/electrical.txt FINISHED=$(FLOW)/finish/$(TOP) \
+	  $(call backend_command,flow/electrical_margin.tcl,$(FLOW)/margin/margin.log)
+
 # the whole sign-off from a clean checkout, then the project's own checks on the final layout
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/gds.stamp $(FLOW)/views.stamp
 	signoff run signoff/dereverb.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-floorplan check-layout check-cells check-scan check-xprop check-grid check-antenna \
-	  equivalence
+	$(MAKE) --no-print-directory check-floorplan check-layout check-cells check-scan check-xprop check-grid check-margin \
+	  check-antenna equivalence
 
 clean:
 	rm -rf $(FLOW) $(APPROVED)
