@@ -41,9 +41,9 @@ proc report_ends {file} {
 
 # The sign-off extraction takes the rules' capacitance times 1.12 at the slow corner, where this flow reads
 # them as they are. On the first layout that cost up to 0.25 ns on long nets and lifted a 0.3 pF net over its
-# limit, so each round repairs setup to a margin and loads and slews to a share under their limits.
+# limit, so each round repairs setup to a margin and loads and slews to the share of settings.tcl.
 set eco_setup_margin 0.3
-set eco_load_margin 20
+set eco_load_margin $slew_margin
 
 proc eco_round {round} {
   global block reports rules eco_setup_margin eco_load_margin

@@ -35,8 +35,9 @@ set strip_rows 6
 set gr_adjustment {Metal1 0.5 Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 
 # timing
-# slew and load repair aims this many percent under the limits, for the gap between the two extractions
-set slew_margin 10
+# Slew and load repair aims this many percent under the limits. The sign-off extraction reads 1.12 times
+# this flow's capacitance at the slow corner, and the block keeps 20% under the limits there: 1 - 0.8 / 1.12.
+set slew_margin 30
 set derate_early 0.95
 set derate_late 1.05
 
