@@ -157,6 +157,7 @@ lanes-one:
 	  --liberty $(LIB_SLOW) --json $(LANES_DIR)/cells.json > $(LANES_DIR)/cells.txt
 
 include flow/backend.mk
+include flow/check_views.mk
 
 # the grid's currents from the sign-off IR run against the LEF's DC limits
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
@@ -180,7 +181,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/gds.stamp $(FLOW)/views.stamp
 	signoff run signoff/dereverb.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-floorplan check-layout check-cells check-scan check-xprop check-grid check-margin \
-	  check-antenna equivalence
+	  check-antenna equivalence check-views
 
 clean:
 	rm -rf $(FLOW) $(APPROVED)
