@@ -105,11 +105,15 @@ fixes in. Every fix below is part of the *Dereverberator specification*.
        220 um channels carry about 850 crossing wires at three lanes (77% of
        their tracks) and 114% at four.
      - serious
-     - Outline from the netlist with scan flip-flops (about 6.2 mm2,
-       2,950 x 2,100 um, channels about 300 um). Bank map keeps crossbar
-       traffic within a band.
-     - Placement and global route records in ``runs/`` with utilization,
-       overflow at the channel mouths and the crossing count.
+     - Outline from the netlist with scan flip-flops. The plan estimated
+       about 6.2 mm2 of core for three lanes (2,950 x 2,100 um, channels
+       about 300 um). At RTL freeze the two-lane netlist fixed the core at
+       2,596.80 x 1,855.98 um (4.82 mm2) in a die of 2,657.28 x
+       1,878.66 um, and the two stacks of P1 took the place of the bank map
+       that kept crossbar traffic within a logic band.
+     - ``scripts/check_floorplan.py`` in CI (utilization and aspect ratio),
+       0.659 and 1.40 to 1 in the *Second sign-off*. Placement and global
+       route records in ``runs/`` (*Floorplan*, *Second layout*).
    * - R10
      - A row-order reduction is a chain of 16 dependent adds, so the gain
        path takes 62 to 98 cycles and the last band's path is never hidden.
@@ -195,7 +199,8 @@ fixes in. Every fix below is part of the *Dereverberator specification*.
    * - P1
      - Found at the first placement, on the plan's floorplan of four macro
        rows. Between the two logic bands only two vertical channels beside the
-       back-to-back middle rows are open, 150 um wide at the two-lane outline.
+       back-to-back middle rows are open, 150 um wide at the two-lane outline
+       computed before the RTL freeze.
        Global routing ran 88,000 tracks over capacity on 36,700 gcell edges,
        most of it in those channels and over the middle rows.
      - serious
@@ -203,8 +208,8 @@ fixes in. Every fix below is part of the *Dereverberator specification*.
        back so that each pin edge faces a horizontal channel that opens into
        the centre column. No wire has to cross between logic areas.
      - Placement and global route records in ``runs/`` (23,000 tracks over
-       capacity on 1,400 edges with the stacks), and
-       ``scripts/check_floorplan.py`` in CI.
+       capacity on 1,400 edges with the stacks, run stacks-2 before the
+       freeze), and ``scripts/check_floorplan.py`` in CI.
    * - P2
      - Found by the first whole sign-off run. Memories that stand back to
        back were 1.44 um apart, and their n-wells, which reach their edges,

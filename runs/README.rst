@@ -130,6 +130,12 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - 0 (kit's main decks)
      - 4.99 mm2 die
 
+The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
+the stacks-2 layouts in the outline computed from it (core 2,603.5 x
+1,859.8 um, 4.94 mm2 of die). From stacks-3 on, the layouts take the frozen
+netlist of commit ``2ebbe85`` (122,422 cells at synthesis) and the frozen
+outline, a die of 2,657.28 x 1,878.66 um (4.99 mm2).
+
 Hold is not judged before the clock tree is built. WNS, TNS and hold of the
 routed runs are the flow's own extraction, and DRC there is the router's
 count. The sign-off rows take the sign-off command's extraction and decks.

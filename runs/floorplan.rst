@@ -2,6 +2,11 @@
 Floorplan
 =========
 
+Every placement in this record ran on the RTL before the freeze, in an
+outline computed from it. At two lanes with the two stacks that was a core of
+2,603.5 x 1,859.8 um. The frozen outline, first used in the *Second layout*,
+is a core of 2,596.80 x 1,855.98 um in a die of 2,657.28 x 1,878.66 um.
+
 Rows of macros
 --------------
 
@@ -9,7 +14,7 @@ The plan's floorplan placed the memories in four rows of three, with the two
 middle rows back to back and two vertical channels between the logic bands.
 The first placement (three lanes, before the lane count was set) ended at
 -4.16 ns and -1,852 ns TNS, most of it on unpipelined crossbar and reset paths
-that the RTL and placement scripts then fixed. At two lanes the outline is
+that the RTL and placement scripts then fixed. At two lanes the outline was
 narrower, and the channels came to 150 um.
 
 Global routing at placement on that floorplan::

@@ -5,7 +5,10 @@ Sign-off
 The first whole run of the sign-off command on the routed layout of run
 stacks-2 (*Routing*), at the commit that added the grid current check, with
 ``-j 8``. It took about an hour for the checks below, and the DRC decks were
-still running when this record was written.
+still running when this record was written. That layout is the first one, built
+before the RTL freeze in a die of 4.94 mm2. The frozen outline is a die of
+2,657.28 x 1,878.66 um (4.99 mm2), and its sign-off is recorded in *Second
+sign-off*.
 
 .. list-table::
    :header-rows: 1
