@@ -4,7 +4,7 @@ set part $::env(CHECK_PART)
 set report [open $::env(CHECK_REPORT) w]
 
 # worst slack of each interface
-proc interface_slacks {} {
+proc interface_slacks {{label slack}} {
   foreach {name clock ports} $::env(CHECK_GROUPS) {
     set inputs [get_ports -quiet -filter "direction==input" $ports]
     set outputs [get_ports -quiet -filter "direction==output" $ports]
@@ -27,7 +27,7 @@ proc interface_slacks {} {
       }
       lappend slacks $worst
     }
-    puts $::report "slack $name [join $slacks]"
+    puts $::report "$label $name [join $slacks]"
   }
 }
 
@@ -47,6 +47,60 @@ proc clock_latency {args} {
     }
   }
   return $latency
+}
+
+# The block's constraints count each port's budget from the clock arrival at a reference register, the early one
+# for an input's min and an output's max delay and the late one otherwise. The constraints as read name it.
+proc references {ports} {
+  set written [file rootname $::env(CHECK_REPORT)].sdc
+  write_sdc $written
+  set source [open $written]
+  set lines [split [read $source] "\n"]
+  close $source
+  set pins {}
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay\s} $line -> direction]
+        || ![regexp {\[get_ports (?:\{([^\}]*)\}|([^\s\]]+))\]\s*$} $line -> braced bare]} {
+      continue
+    }
+    set listed [string cat $braced $bare]
+    set pin ""
+    if {[regexp -- {-reference_pin \[get_pins (?:\{([^\}]*)\}|([^\s\]]+))\]} $line -> braced bare]} {
+      set pin [string cat $braced $bare]
+    }
+    set edge [expr {[string match "* -clock_fall *" $line] ? "fall" : "rise"}]
+    set sides {}
+    foreach side {min max} {
+      if {[string match "* -$side *" $line]} {
+        lappend sides $side
+      }
+    }
+    if {![llength $sides]} {
+      set sides {min max}
+    }
+    foreach port $listed {
+      foreach side $sides {
+        if {[dict exists $pins $port $side] && [dict get $pins $port $side] ne [list $direction $pin $edge]} {
+          error "$port: $side delays from more than one reference"
+        }
+        dict set pins $port $side [list $direction $pin $edge]
+      }
+    }
+  }
+  foreach port [lmap object $ports {get_property $object full_name}] {
+    foreach side {min max} {
+      if {![dict exists $pins $port $side]} {
+        error "$port: no $side delay in the block's constraints"
+      }
+      lassign [dict get $pins $port $side] direction pin edge
+      set time 0.0
+      if {$pin ne ""} {
+        set early [expr {($direction eq "input") == ($side eq "min")}]
+        set time [get_property [get_pins $pin] arrival_[expr {$early ? "min" : "max"}]_$edge]
+      }
+      puts $::report [format "reference %s %s %.4f" $port $side $time]
+    }
+  }
 }
 
 # mean clock arrival
@@ -81,6 +135,7 @@ if {$part eq "model"} {
   # The model's delay arcs come without derates and its checks with the block's own, so the chip's derates go on
   # cell delays and nets alone.
   source $::env(CHECK_CLOCKS)
+  set ::sta_crpr_enabled $::env(CHECK_CRPR)
   set_timing_derate -early -cell_delay $derate_early
   set_timing_derate -late -cell_delay $derate_late
   set_timing_derate -early -net_delay $derate_early
@@ -117,11 +172,18 @@ if {$part eq "flat"} {
   }
 
   interface_slacks
+  # the credit that the model cannot carry, shown beside
+  if {!$::env(CHECK_CRPR)} {
+    set ::sta_crpr_enabled 1
+    interface_slacks credited
+    set ::sta_crpr_enabled 0
+  }
+  references [get_ports [concat {*}[lmap {name clock ports} $::env(CHECK_GROUPS) {set ports}]]]
   dict for {clock times} [clock_latency] {
     puts $report "latency $clock [join $times]"
   }
 
-  # clock ports and registers
+  # registers of each clock
   set clocks [lmap object [all_clocks] {get_property $object full_name}]
   foreach clock $clocks {
     set registers($clock) {}
@@ -132,7 +194,6 @@ if {$part eq "flat"} {
       }
     }
     arrivals "all $clock" [dict values $registers($clock)]
-    arrivals "port $clock" [get_property [get_clocks $clock] sources]
   }
 
   # registers on port paths

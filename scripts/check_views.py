@@ -29,14 +29,15 @@ MODES = ["func", "shift"]
 # A Liberty model carries a reset's release only as a setup arc to the clock pin, so on the flat side these ports
 # lose the block's bound on their wire and are timed by their recovery checks, as the model is.
 RELEASE_PORTS = {"func": ["core_rst_n"], "shift": []}
-# The shift budgets count from a register whose clock path the scan_out registers share, and the model cannot carry
-# the credit of clock reconvergence pessimism removal on it, so flat timing of shift goes without that credit.
-CRPR = {"func": 1, "shift": 0}
+# The budgets count from a reference register whose clock path the port registers share in part. The model cannot
+# carry the credit of clock reconvergence pessimism removal between the two, so both sides go without it.
+CRPR = {"func": 0, "shift": 0}
 NOTES = [
     "core_rst_n flat: its release as a recovery check against core_clk at the reset synchronizer, as the model's",
     "  setup arc times it, in place of the block's set_max_delay -ignore_clock_latency",
-    "shift flat: without clock reconvergence pessimism removal, which the model cannot carry on the clock path",
-    "  that the scan_out registers share with the reference register of the budgets",
+    "both sides without clock reconvergence pessimism removal, which the model cannot carry on the clock path that",
+    "  a port register shares with the reference register of the budgets; flat crpr is flat timing with it, and its",
+    "  margin over the model the model's pessimism",
 ]
 MODEL_SUFFIX = {"func": "", "shift": "_shift"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -183,7 +184,7 @@ def binding(entries, port, mode, key):
     return None
 
 
-def chip_constraints(limits, pins, groups, mode, farads, insertion, work):
+def chip_constraints(limits, pins, groups, mode, farads, references, work):
     """Write the chip's clocks and its port budgets of one mode; return the two files."""
     timing = limits.get("timing", {})
     clocks = sorted(name for name, (_, is_clock) in pins.items() if is_clock)
@@ -219,31 +220,24 @@ def chip_constraints(limits, pins, groups, mode, farads, insertion, work):
         if load is not None and direction == "output":
             lines.append(f"set_load {load * 1e-15 / farads:.6g} [get_ports {{{port}}}]")
 
-    # The budgets count from the block's mean clock arrival behind its clock pin, which the chip takes from the
-    # block's own constraints on its netlist and parasitics, as the Liberty model gives only the earliest and latest.
-    # A port that the limits leave without a budget, core_rst_n in the functional mode, is timed from the mean
-    # arrival with no delay, as the block's own constraints time it.
-    for clock, inside in sorted(insertion.items()):
-        lines.append(f"set insertion({clock}) {inside:.4f}")
+    # The budgets count from the clock arrival at the block's reference register, early or late as the block's own
+    # constraints take it, which the chip takes from them on the block's netlist and parasitics, as the Liberty
+    # model gives only the earliest and latest clock pin. The chip's clock port has the block's driving cell, so the
+    # arrival counts from the chip's clock edge. A port that the limits leave without a budget, core_rst_n in the
+    # functional mode, is timed from the reference with no delay, as the block's own constraints time it.
     for clocks_of_ports in groups.values():
         for clock, ports in clocks_of_ports.items():
-            reference = f"-clock {clock} -reference_pin [get_pins {INSTANCE}/{clock}]"
             for port in ports:
                 direction = pins[port][0] if port in pins else None
-                if direction == "input":
-                    budget = binding(entries, port, mode, "input_ns") or [0.0, 0.0]
-                    late = f"{budget[1]} + $insertion({clock}) * $derate_late"
-                    early = f"{budget[0]} + $insertion({clock}) * $derate_early"
-                    command = "set_input_delay"
-                elif direction == "output":
-                    budget = binding(entries, port, mode, "output_ns") or [0.0, 0.0]
-                    late = f"{budget[1]} - $insertion({clock}) * $derate_early"
-                    early = f"{budget[0]} - $insertion({clock}) * $derate_late"
-                    command = "set_output_delay"
-                else:
+                if direction not in ("input", "output"):
                     continue
-                lines.append(f"{command} {reference} -max [expr {{{late}}}] [get_ports {{{port}}}]")
-                lines.append(f"{command} {reference} -min [expr {{{early}}}] [get_ports {{{port}}}]")
+                if (port, "min") not in references or (port, "max") not in references:
+                    raise CheckError(f"{mode}: the flat report has no reference of the budgets of {port}")
+                budget = binding(entries, port, mode, f"{direction}_ns") or [0.0, 0.0]
+                sign = 1 if direction == "input" else -1
+                for index, side in enumerate(("min", "max")):
+                    delay = budget[index] + sign * references[(port, side)]
+                    lines.append(f"set_{direction}_delay -clock {clock} -{side} {delay:.4f} [get_ports {{{port}}}]")
     budget_file = work / f"chip_budgets_{mode}.sdc"
     budget_file.write_text("\n".join(lines) + "\n")
     return clock_file, budget_file
@@ -288,15 +282,17 @@ def slack(word, where):
 
 
 def parse_timing(lines, where):
-    found = {"slack": {}, "arrival": {}, "latency": {}, "model": None}
+    found = {"slack": {}, "credited": {}, "arrival": {}, "latency": {}, "reference": {}, "model": None}
     for line in lines:
         words = line.split()
-        if words[0] == "slack" and len(words) == 4:
-            found["slack"][words[1]] = (slack(words[2], where), slack(words[3], where))
+        if words[0] in ("slack", "credited") and len(words) == 4:
+            found[words[0]][words[1]] = (slack(words[2], where), slack(words[3], where))
         elif words[0] == "arrival" and len(words) == 7:
             found["arrival"][(words[1], words[2])] = (int(words[3]), float(words[4]), float(words[5]), float(words[6]))
         elif words[0] == "arrival" and len(words) == 4 and words[3] == "0":
             found["arrival"][(words[1], words[2])] = None
+        elif words[0] == "reference" and len(words) == 4 and words[2] in ("min", "max"):
+            found["reference"][(words[1], words[2])] = float(words[3])
         elif words[0] == "latency" and len(words) == 4:
             found["latency"][words[1]] = (float(words[2]), float(words[3]))
         elif words[0] == "model" and len(words) == 2:
@@ -334,17 +330,17 @@ def compare_timing(options, corner, macro_corner, ports, limits, failures, table
 
         model_liberty = options.views / f"{options.top}_{corner}{MODEL_SUFFIX[mode]}.lib"
         pins = check_model(model_liberty, corner, cells, ports, failures)
-        insertion = {}
-        for clock in sorted(name for name, (_, is_clock) in pins.items() if is_clock):
-            everything, port = flat["arrival"].get(("all", clock)), flat["arrival"].get(("port", clock))
-            if everything is None or port is None:
+        clock_pins = sorted(name for name, (_, is_clock) in pins.items() if is_clock)
+        for clock in clock_pins:
+            if flat["arrival"].get(("all", clock)) is None:
                 raise CheckError(f"{corner} {mode}: the flat report has no arrival of {clock}")
-            insertion[clock] = everything[1] - port[1]
-        clock_file, budget_file = chip_constraints(limits, pins, groups, mode, cells["farads"], insertion, options.work)
+        clock_file, budget_file = chip_constraints(limits, pins, groups, mode, cells["farads"], flat["reference"],
+                                                   options.work)
         model = parse_timing(session(options, f"model_{mode}_{corner}", {
             "CHECK_PART": "model", "CHECK_LIBS": str(cell_liberty), "CHECK_MODEL": str(model_liberty),
             "CHECK_TOP_NETLIST": str(options.work / "top.v"), "CHECK_CLOCKS": str(clock_file),
-            "CHECK_BUDGETS": str(budget_file), "CHECK_GROUPS": listed}), f"model_{mode}_{corner}")
+            "CHECK_BUDGETS": str(budget_file), "CHECK_GROUPS": listed, "CHECK_CRPR": str(CRPR[mode])}),
+            f"model_{mode}_{corner}")
         if model["model"] is None or model["model"].split("/")[-1] != options.top:
             failures.append(f"{corner}: the top's block is {model['model']}, not the model of {options.top}")
 
@@ -357,22 +353,23 @@ def compare_timing(options, corner, macro_corner, ports, limits, failures, table
             for index, check in enumerate(("setup", "hold")):
                 model_slack = worst([model["slack"][key][index] for key in keys])
                 flat_slack = worst([flat["slack"][key][index] for key in keys])
+                credited = worst([flat["credited"][key][index] for key in keys if key in flat["credited"]])
                 if model_slack is None and flat_slack is None:
-                    table.append((name, mode, corner, check, None, None, None, "no path"))
+                    table.append((name, mode, corner, check, None, None, None, credited, "no path"))
                     continue
                 if model_slack is None or flat_slack is None:
-                    table.append((name, mode, corner, check, model_slack, flat_slack, None, "FAIL"))
+                    table.append((name, mode, corner, check, model_slack, flat_slack, None, credited, "FAIL"))
                     failures.append(f"{corner} {name} {check}: timed on one side only")
                     continue
                 difference = model_slack - flat_slack
                 state = "ok" if abs(difference) <= options.tolerance else "FAIL"
-                table.append((name, mode, corner, check, model_slack, flat_slack, difference, state))
+                table.append((name, mode, corner, check, model_slack, flat_slack, difference, credited, state))
                 if state == "FAIL":
                     failures.append(f"{corner} {name} {check}: model {model_slack:.4f} ns, flat {flat_slack:.4f} ns")
 
         if mode != "func":
             continue
-        for clock in sorted(insertion):
+        for clock in clock_pins:
             if clock not in model["latency"] or clock not in flat["latency"]:
                 raise CheckError(f"{corner}: no clock latency of {clock} on both sides")
             at_ports = [row for (group, of), row in flat["arrival"].items()
@@ -482,10 +479,10 @@ def write_table(path, table, clocks_table, abstract, failures, tolerance):
     lines = [f"interface slack, the model in a chip top against flat timing of the layout, in ns; "
              f"limit {tolerance * 1000:.0f} ps", ""]
     lines.append(f"{'interface':<14}{'mode':<7}{'corner':<18}{'check':<7}{'model':>10}{'flat':>10}{'difference':>12}"
-                 "  state")
-    for name, mode, corner, check, model, flat, difference, state in table:
+                 f"  {'state':<9}{'flat crpr':>10}")
+    for name, mode, corner, check, model, flat, difference, credited, state in table:
         lines.append(f"{name:<14}{mode:<7}{corner:<18}{check:<7}{number(model):>10}{number(flat):>10}"
-                     f"{number(difference):>12}  {state}")
+                     f"{number(difference):>12}  {state:<9}{number(credited):>10}")
     if table:
         lines += [""] + NOTES
     lines += ["", "clock insertion in ns: earliest early and latest late clock pin, model against flat; beside them",
@@ -528,6 +525,9 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.050, help="ns")
     parser.add_argument("--parts", default="timing,abstract")
     options = parser.parse_args()
+    # the sessions run in the checkout, so paths given from elsewhere are made whole
+    for name in ("views", "layout", "approved", "limits", "sdc_func", "sdc_shift", "tech_lef", "cell_lef", "work"):
+        setattr(options, name, getattr(options, name).resolve())
     options.corners = [tuple(pair.split(":")) for pair in options.corners.split()]
     options.sdc = {"func": options.sdc_func, "shift": options.sdc_shift}
     options.work.mkdir(parents=True, exist_ok=True)
