@@ -44,7 +44,7 @@ while {[llength [set loads [net_loads $root]]] > $max_fanout} {
   set index 0
   foreach cluster [bisect $loads] {
     set name scan_enable_${level}_$index
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     set xs [lmap load $cluster {lindex $load 1}]
     set ys [lmap load $cluster {lindex $load 2}]
@@ -74,7 +74,6 @@ foreach iterm [$root getITerms] {
   }
 }
 $port_buffer swapMaster [[ord::get_db] findMaster [lindex $tree_cells end]]
-lappend tree_names [$port_buffer getName]
-set_dont_touch [get_cells $tree_names]
-set_dont_touch [get_nets [concat [lrange $tree_names 0 end-1] [list [$root getName]]]]
+set_dont_touch [get_cells [concat [lmap name $tree_names {string cat $name _buffer}] [list [$port_buffer getName]]]]
+set_dont_touch [get_nets [concat $tree_names [list [$root getName]]]]
 puts "scan enable tree: [llength $tree_names] buffers on $level levels"
