@@ -465,6 +465,13 @@ The split of the chains between the domains follows the flip-flop counts:
 own chain, so no functional path crosses between the domains through a scan
 output. The SRAM macros are not scanned.
 
+The chains are stitched after the final placement, each in a stripe of the
+die and in order of location, so that no hop runs far. ``scan_en`` reaches
+every scan flip-flop through a planned buffer tree of at most eight loads a
+buffer, four levels deep, from a drive-8 buffer at its port. Case analysis
+holds ``scan_en`` in both timed modes, so timing repair never sees an edge on
+it, and the tree is kept from repair.
+
 
 Configuration
 =============
