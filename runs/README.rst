@@ -129,6 +129,60 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - n/a
      - 0 (kit's main decks)
      - 4.99 mm2 die
+   * - closure-1 placed
+     - *Closure*
+     - placement
+     - +0.465
+     - 0
+     - not run
+     - 79 tracks on 68 edges
+     - not run
+     - 70% of the free area
+   * - closure-1 routed
+     - *Closure*
+     - GDS
+     - +0.50
+     - 0
+     - +0.11
+     - 105 edges over adjusted capacity, all with free tracks
+     - 0
+     - 82% with macros
+   * - closure-4 routed
+     - *Closure*
+     - GDS
+     - +0.50
+     - 0
+     - +0.13
+     - 83 edges over adjusted capacity, all with free tracks
+     - 0
+     - 82% with macros
+   * - closure-5 placed
+     - *Closure*
+     - placement
+     - +0.465
+     - 0
+     - not run
+     - 34 tracks on 33 edges
+     - not run
+     - 70% of the free area
+   * - closure-5 routed
+     - *Closure*
+     - GDS
+     - +0.59
+     - 0
+     - +0.11
+     - 222 edges over adjusted capacity, all with free tracks
+     - 0
+     - 82% with macros
+   * - closure-5 sign-off
+     - *Closure*
+     - sign-off
+     - +0.501
+     - 0
+     - +0.104
+     - n/a
+     - 0 (main 590 and extra 862 rules)
+     - 4.99 mm2 die
 
 The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
 the stacks-2 layouts in the outline computed from it (core 2,603.5 x
@@ -139,3 +193,7 @@ outline, a die of 2,657.28 x 1,878.66 um (4.99 mm2).
 Hold is not judged before the clock tree is built. WNS, TNS and hold of the
 routed runs are the flow's own extraction, and DRC there is the router's
 count. The sign-off rows take the sign-off command's extraction and decks.
+
+The record *Views read back* compares the hand-off views of closure-5, read
+as chip integration reads them, with flat timing of the layout, by interface
+and corner.
