@@ -1,0 +1,107 @@
+=============
+Release notes
+=============
+
+Release 1.0
+===========
+
+Release 1.0 is the frozen ``dereverb`` block, handed to chip integration as a
+hard macro for IHP SG13G2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - release commit
+     - the commit named in the record *Release sign-off*
+   * - RTL
+     - frozen at commit ``2ebbe85``, ``LANES`` = 2
+   * - outline
+     - die 2,657.28 x 1,878.66 um (4.99 mm2), core 2,596.80 x 1,855.98 um
+       from (30.24, 11.34) um
+   * - memories
+     - twelve ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in two stacks of six
+   * - cells
+     - the approved cell list (*Dereverberator specification*, section
+       Approved cells), made from the installed IHP SG13G2 kit at build time
+   * - signals and supplies
+     - signals on Metal1 to Metal5, ``VDD`` and ``VSS`` on TopMetal1,
+       TopMetal2 left to the chip
+   * - clocks
+     - ``core_clk`` 128 MHz, ``fabric_clk`` 48 MHz, both 20 MHz in scan
+       shift
+   * - hand-off views
+     - ``make views``: GDS, LEF, netlist, SDC of both modes, and for each
+       corner the SPEF and the Liberty models of both modes, with the
+       approved-cell report (*Integration notes*, section Hand-off views)
+
+Sign-off
+========
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout at the
+release commit. It rebuilt synthesis, layout, GDS and views, ran the sign-off
+command with the release bars, which compare the figures with those of the
+recorded run in ``runs/signoff.csv`` and allow no open item, and then every
+own check of the project. The record *Release sign-off* holds the verdict and
+the figures, and the record *Closure* the work that led to them.
+
+Closed since the first sign-off
+===============================
+
+* The busy status crossing goes through a register before its synchronizer.
+* Memories that stand back to back are at least two rows apart (rule NW.b1),
+  and the floorplan check holds the gap.
+* Every port has a buffer beside it.
+* Scan chains are stitched on the final placement, and the fabric clock's
+  chain is on scan port 15, timed on its own clock.
+* The scan enable reaches its flip-flops through a planned tree, and every
+  slew and load stays at least 20% under its limit on the sign-off
+  extraction.
+* The views are extracted for each corner, and their read-back in a chip top
+  agrees with flat timing within 6 ps at every interface.
+* The locked limits hold the ``fabric_rst_n`` budget and the frozen outline.
+* The kit's extra DRC rules were run on the final layout (record *Closure*).
+
+Known limitations
+=================
+
+Routing margin
+   The final global route has 222 gcell edges over their adjusted capacity,
+   every one with free tracks, and detailed routing leaves no violation. 205
+   of them lie in the west middle channel, where the via stacks of the
+   TopMetal1 straps take a third of the horizontal tracks and part of the
+   vector, gain and history logic runs to the centre column. An ECO that adds
+   logic there should be judged at global route.
+
+Density and fill
+   The block carries no fill, so the kit's density rules were not run. Fill is
+   left to the chip.
+
+Memories
+   The memories are the kit's black boxes in DRC and LVS. Their pins and the
+   metal around them are checked, their inside is not.
+
+Flow timing
+   The flow's database holds via resistances a tenth of the technology
+   LEF's, from the wire settings of the platform, so the flow's own slack
+   differs from the sign-off's. Sign-off and the views take the LEF's values,
+   and only their figures are quoted.
+
+Liberty models
+   A model cannot carry the clock reconvergence credit between a port
+   register and the reference register of the budgets, so against flat
+   timing with that credit it is pessimistic by up to 104 ps (scan setup at
+   the slow corner) and never optimistic.
+
+Verification
+   The testbench compares the output stream in Q1.15 and not the FP32
+   results inside. One control mutant survives (``fetch_par``, taken as
+   equivalent). The register-level equivalence of the sign-off command rests
+   964 of 50,423 compare points on random simulation, and the project's own
+   equivalence check proves the final netlist equal to the RTL.
+
+Power
+   Power comes from a workload run without cell delays, so glitch power is
+   left out.
