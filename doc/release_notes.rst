@@ -15,7 +15,7 @@ hard macro for IHP SG13G2.
    * - Item
      - Value
    * - release commit
-     - the commit named in the record *Release sign-off*
+     - ``abc87f9``
    * - RTL
      - frozen at commit ``2ebbe85``, ``LANES`` = 2
    * - outline
@@ -45,7 +45,19 @@ release commit. It rebuilt synthesis, layout, GDS and views, ran the sign-off
 command with the release bars, which compare the figures with those of the
 recorded run in ``runs/signoff.csv`` and allow no open item, and then every
 own check of the project. The record *Release sign-off* holds the verdict and
-the figures, and the record *Closure* the work that led to them.
+the figures, and the record *Closure* the work that led to them. The
+verdict::
+
+    SIGNOFF PASS dereverb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every one of the 21 recorded figures came out equal to the ``--record`` run's:
+setup slack +0.501 ns (func, slow), hold slack +0.104 ns (fast), 42.18 mW,
+122,422 cells at synthesis, die 4,992,126 um2. DRC on the kit's main decks
+(590 rules) and LVS (237,585 instances, 142,181 nets, 197 ports) are clean,
+and the static IR drop is 0.079% on VDD and 0.060% on VSS. The own checks
+after it all passed: floorplan, layout, approved cells, scan, X-propagation,
+grid currents, electrical margin, strict antennas, equivalence with the RTL,
+and the views read back.
 
 Closed since the first sign-off
 ===============================

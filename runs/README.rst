@@ -183,6 +183,15 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - n/a
      - 0 (main 590 and extra 862 rules)
      - 4.99 mm2 die
+   * - release 1.0
+     - *Release sign-off*
+     - sign-off
+     - +0.501
+     - 0
+     - +0.104
+     - n/a
+     - 0 (main 590 rules)
+     - 4.99 mm2 die
 
 The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
 the stacks-2 layouts in the outline computed from it (core 2,603.5 x
