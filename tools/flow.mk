@@ -25,7 +25,9 @@ picture_command = QT_QPA_PLATFORM=offscreen openroad -gui -exit $(1) > $(2) 2>&1
 # The netlist of the last stage is proven against the synthesized one register by register, and that one against
 # the RTL. Both netlists and the reference lose the scan outputs, as the check holds scan_en at 0.
 EQUIVALENCE_JOBS := tools/eqcheck/rtl.yaml tools/eqcheck/layout.yaml
-EQ_DIR = $(shell mkdir -p $(FLOW) && cd $(FLOW) && pwd -P)/equivalence
+EQ_SYNTH = $(CHECKED_SYNTH)
+EQ_RTL = $(CHECKED_RTL)
+EQ_DIR = $(shell mkdir -p $(CHECKED) && cd $(CHECKED) && pwd -P)/equivalence
 EQ_LIBS = $(realpath $(LIB_SLOW))", "$(realpath $(MACRO_LIB_SLOW))
 drop_scan_out = perl -0pe 's/,\s*scan_out\b//; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' $(1) > $(2)
 eqcheck_job = sed -e 's|@LIBS@|$(EQ_LIBS)|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
@@ -36,11 +38,11 @@ eqcheck_run = { start=$$(date +%s); $(EQUIVALENCE) --config $(1).yaml > $(1).out
 # rtl.yaml lets an x of the reference take any value, so an undriven net or a z in the RTL would pass unseen
 equivalence_command = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs \
 	&& { $(SYNTHESIS) ref --top $(TOP) --lib $(LIB_SLOW) --lib $(MACRO_LIB_SLOW) --remove-port scan_out \
-	     --findings $(EQ_DIR)/findings.txt -o $(EQ_DIR)/inputs/reference.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	     --findings $(EQ_DIR)/findings.txt -o $(EQ_DIR)/inputs/reference.v $(EQ_RTL) > $(EQ_DIR)/ref.log 2>&1 \
 	     || { tail -5 $(EQ_DIR)/ref.log; exit 1; }; } \
 	&& { ! grep -E '^(undriven|z) ' $(EQ_DIR)/findings.txt || { echo "undriven nets or z in the RTL"; exit 1; }; } \
-	&& $(call drop_scan_out,$(FLOW)/synth/$(TOP).v,$(EQ_DIR)/inputs/synth.v) \
+	&& $(call drop_scan_out,$(EQ_SYNTH)/$(TOP).v,$(EQ_DIR)/inputs/synth.v) \
 	&& $(call drop_scan_out,$(EQUIVALENCE_NETLIST),$(EQ_DIR)/inputs/netlist.v) \
-	&& cp -r $(FLOW)/synth/stages $(EQ_DIR)/inputs/stages \
+	&& cp -r $(EQ_SYNTH)/stages $(EQ_DIR)/inputs/stages \
 	&& $(call eqcheck_job,layout) && $(call eqcheck_job,rtl) \
 	&& cd $(EQ_DIR) && $(call eqcheck_run,layout) && $(call eqcheck_run,rtl)
