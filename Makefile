@@ -111,36 +111,46 @@ $(FLOW)/final_picture.stamp: $(FLOW)/finish.stamp FORCE
 	  && convert $(FLOW)/pictures/routed_full.png -resize 720x $(FLOW)/pictures/routed.png \
 	  && convert $(FLOW)/pictures/routed_full.png -resize 360x $(FLOW)/pictures/layout_small.png)
 
+# The own checks take the layout under $(CHECKED): 1.0 in $(FLOW) by default, or the 1.1 ECO (flow/hold_irq.mk).
+CHECKED ?= $(FLOW)
+CHECKED_SYNTH ?= $(FLOW)/synth
+CHECKED_RTL ?= $(RTL)
+CHECKED_ROUTE ?= $(FLOW)/route/reports/route.txt
+CHECKED_SCAN ?= $(FLOW)/place/place.log
+CHECKED_FLOORPLAN ?= $(FLOW)/place/$(TOP).def
+
 # the last netlist of the flow, after routing and the ECO, against the synthesized netlist and the RTL
-EQUIVALENCE_NETLIST := $(FLOW)/finish/$(TOP).v
-$(FLOW)/equivalence.stamp: $(FLOW)/finish.stamp FORCE
-	$(call stage,$< $(FLOW)/synth/$(TOP).v $(EQUIVALENCE_NETLIST) $(RTL) $(EQUIVALENCE_JOBS),$(equivalence_command))
+EQUIVALENCE_NETLIST = $(CHECKED)/finish/$(TOP).v
+equivalence: $(CHECKED)/equivalence.stamp
+$(CHECKED)/equivalence.stamp: $(CHECKED)/finish.stamp FORCE
+	$(call stage,$< $(CHECKED_SYNTH)/$(TOP).v $(EQUIVALENCE_NETLIST) $(CHECKED_RTL) $(EQUIVALENCE_JOBS),$(equivalence_command))
 
 # every netlist and layout of the flow against the approved cell list
-check-cells: $(FLOW)/finish.stamp
-	python3 scripts/approved_report.py $(FLOW)/synth/$(TOP).v
+check-cells: $(CHECKED)/finish.stamp
+	python3 scripts/approved_report.py $(CHECKED_SYNTH)/$(TOP).v
 	python3 scripts/approved_report.py $(FLOW)/place/$(TOP).def
 	python3 scripts/approved_report.py $(FLOW)/cts/$(TOP).def
-	python3 scripts/approved_report.py $(FLOW)/finish/$(TOP).def
+	python3 scripts/approved_report.py $(CHECKED)/finish/$(TOP).def
 
 # scan shift and the four-state reset check on the last netlist of the flow
-check-scan: $(FLOW)/finish.stamp
-	python3 tests/scan/run_scan.py $(FLOW)/finish/$(TOP).v --record $(FLOW)/place/place.log
+check-scan: $(CHECKED)/finish.stamp
+	python3 tests/scan/run_scan.py $(CHECKED)/finish/$(TOP).v --record $(CHECKED_SCAN) --build $(CHECKED)/scan_xprop
 
-check-xprop: $(FLOW)/finish.stamp
-	$(MAKE) --no-print-directory xprop-rtl xprop-netlist NETLIST=$(FLOW)/finish/$(TOP).v
+check-xprop: $(CHECKED)/finish.stamp
+	$(MAKE) --no-print-directory xprop-rtl xprop-netlist NETLIST=$(CHECKED)/finish/$(TOP).v \
+	  XPROP_RTL="$(CHECKED_RTL)" SIM_BUILD=$(CHECKED)/scan_xprop
 
 # router and antenna counts, unrouted nets and the flow's own slack on the finished layout
-check-layout: $(FLOW)/finish.stamp
-	python3 scripts/check_layout.py --route $(FLOW)/route/reports/route.txt --layout $(FLOW)/finish/reports/layout.txt \
-	  --drc $(FLOW)/finish/reports/drc.rpt --timing $(FLOW)/finish/reports/timing.txt
+check-layout: $(CHECKED)/finish.stamp
+	python3 scripts/check_layout.py --route $(CHECKED_ROUTE) --layout $(CHECKED)/finish/reports/layout.txt \
+	  --drc $(CHECKED)/finish/reports/drc.rpt --timing $(CHECKED)/finish/reports/timing.txt
 
 # the kit's antenna deck, made strict at the memory edges, on the final GDS (about 45 minutes)
-check-antenna: $(FLOW)/gds.stamp
-	python3 scripts/check_antenna.py --gds $(FLOW)/gds/$(TOP).gds --top $(TOP) --work $(FLOW)/antenna
+check-antenna: $(CHECKED)/gds.stamp
+	python3 scripts/check_antenna.py --gds $(CHECKED)/gds/$(TOP).gds --top $(TOP) --work $(CHECKED)/antenna
 
-check-floorplan: $(FLOW)/place.stamp
-	python3 scripts/check_floorplan.py --def $(FLOW)/place/$(TOP).def --geometry $(FLOW)/floorplan/geometry.json \
+check-floorplan: $(FLOW)/place.stamp $(CHECKED)/finish.stamp
+	python3 scripts/check_floorplan.py --def $(CHECKED_FLOORPLAN) --geometry $(FLOW)/floorplan/geometry.json \
 	  --settings flow/settings.tcl --synchronizers $(FLOW)/place/synchronizers.tcl \
 	  --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF)
 
@@ -158,30 +168,46 @@ lanes-one:
 
 include flow/backend.mk
 include flow/check_views.mk
+include flow/hold_irq.mk
 
 # the grid's currents from the sign-off IR run against the LEF's DC limits
-SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 check-grid:
-	python3 scripts/grid_current.py --lef $(TECH_LEF) --def $(FLOW)/finish/$(TOP).def --macro-lef $(MACRO_LEF) \
+	python3 scripts/grid_current.py --lef $(TECH_LEF) --def $(CHECKED)/finish/$(TOP).def --macro-lef $(MACRO_LEF) \
 	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
 
 # slews and loads on the sign-off extraction at the slow corner, against 80% of the library's limits
 MARGIN_PERCENT := 20
 MARGIN_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-check-margin: $(FLOW)/finish.stamp
-	mkdir -p $(FLOW)/margin
+check-margin: $(CHECKED)/finish.stamp
+	mkdir -p $(CHECKED)/margin
 	$(foreach lib,$(LIBS_SLOW),perl -pe 's/(max_(?:capacitance|transition)\s*:\s*)([0-9.eE+-]+)/$$1.($$2*(100-$(MARGIN_PERCENT))\/100)/e' \
-	  $(lib) > $(FLOW)/margin/$(notdir $(lib)) &&) true
-	MARGIN_LIBS="$(addprefix $(FLOW)/margin/,$(notdir $(LIBS_SLOW)))" MARGIN_SPEF=$(MARGIN_SPEF) \
-	  MARGIN_PERCENT=$(MARGIN_PERCENT) MARGIN_REPORT=$(FLOW)/margin/electrical.txt FINISHED=$(FLOW)/finish/$(TOP) \
-	  $(call backend_command,flow/electrical_margin.tcl,$(FLOW)/margin/margin.log)
+	  $(lib) > $(CHECKED)/margin/$(notdir $(lib)) &&) true
+	MARGIN_LIBS="$(addprefix $(CHECKED)/margin/,$(notdir $(LIBS_SLOW)))" MARGIN_SPEF=$(MARGIN_SPEF) \
+	  MARGIN_PERCENT=$(MARGIN_PERCENT) MARGIN_REPORT=$(CHECKED)/margin/electrical.txt FINISHED=$(CHECKED)/finish/$(TOP) \
+	  $(call backend_command,flow/electrical_margin.tcl,$(CHECKED)/margin/margin.log)
 
-# the whole sign-off from a clean checkout, then the project's own checks on the final layout
+# The whole sign-off from a clean checkout: 1.0 and the 1.1 ECO are built, the sign-off command runs on each in
+# turn, and the own checks of both layouts run beside it. The checks that read sign-off's extraction follow its run.
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW)/gds.stamp $(FLOW)/views.stamp
-	signoff run signoff/dereverb.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-floorplan check-layout check-cells check-scan check-xprop check-grid check-margin \
-	  check-antenna equivalence check-views
+SIGNOFF_PARALLEL := 3
+OWN_CHECKS := check-floorplan check-layout check-cells check-scan check-xprop check-antenna equivalence check-views
+.PHONY: signoff signoff-runs own-checks own-checks-hold
+
+signoff: $(FLOW)/gds.stamp $(FLOW)/views.stamp $(HOLD)/gds.stamp $(HOLD)/views.stamp $(HOLD)/synth.stamp
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs own-checks own-checks-hold
+
+signoff-runs:
+	signoff run signoff/dereverb.toml -j 8 --out $(BUILD)/signoff/dereverb $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-grid check-margin
+	signoff run signoff/dereverb-eco.toml -j 8 --out $(BUILD)/signoff/dereverb-eco $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-grid check-margin $(HOLD_CHECKED)
+
+own-checks:
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+
+own-checks-hold:
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(HOLD_CHECKED)
 
 clean:
 	rm -rf $(FLOW) $(APPROVED)

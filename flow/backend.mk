@@ -46,16 +46,18 @@ $(FLOW)/finish.stamp: $(FLOW)/eco.stamp FORCE
 
 # The layer file names its LEFs relative to the DEF, so a copy is made with the views of this layout.
 # The kit's memory GDS holds eight BITKIT cells that are empty by design, and the merge accepts those alone.
-$(FLOW)/gds.stamp: $(FLOW)/finish.stamp FORCE
-	$(call stage,$< $(FLOW)/finish/$(TOP).def,mkdir -p $(FLOW)/gds \
+gds_recipe = mkdir -p $(1)/gds \
 	  && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	     --output $(FLOW)/gds/sg13g2.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
-	     --reference-dir $(FLOW)/finish --map-files $(PLATFORM_DIR)/sg13g2.map > $(FLOW)/gds/gds.log \
-	  && GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW)/finish/$(TOP).def \
+	     --output $(1)/gds/sg13g2.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+	     --reference-dir $(1)/finish --map-files $(PLATFORM_DIR)/sg13g2.map > $(1)/gds/gds.log \
+	  && GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(1)/finish/$(TOP).def \
 	     -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd layer_map= \
-	     -rd tech_file=$(FLOW)/gds/sg13g2.lyt -rd out_file=$(FLOW)/gds/$(TOP).gds \
-	     -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW)/gds/gds.log 2>&1 \
-	  || { tail -20 $(FLOW)/gds/gds.log; exit 1; })
+	     -rd tech_file=$(1)/gds/sg13g2.lyt -rd out_file=$(1)/gds/$(TOP).gds \
+	     -r $(FLOW_HOME)/util/def2stream.py >> $(1)/gds/gds.log 2>&1 \
+	  || { tail -20 $(1)/gds/gds.log; exit 1; }
+
+$(FLOW)/gds.stamp: $(FLOW)/finish.stamp FORCE
+	$(call stage,$< $(FLOW)/finish/$(TOP).def,$(call gds_recipe,$(FLOW)))
 
 # hand-off views: GDS, LEF, Liberty models of both modes, netlist and parasitics for each corner, constraints and
 # the approved-cell report of every netlist and layout of the flow
