@@ -57,22 +57,22 @@ $(FLOW)/gds.stamp: $(FLOW)/finish.stamp FORCE
 	     -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW)/gds/gds.log 2>&1 \
 	  || { tail -20 $(FLOW)/gds/gds.log; exit 1; })
 
-# hand-off views: GDS, LEF, Liberty models of both modes, netlist and parasitics for each corner, constraints and
-# the approved-cell report of every netlist and layout of the flow
+# hand-off views: GDS, LEF, netlist, the Liberty models, parasitics and constraints of both modes for each corner,
+# and the approved-cell report of every netlist and layout of the flow
 VIEW_CORNERS := slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C
 VIEW_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_CELL_REPORTS := $(FLOW)/synth/$(TOP).v $(FLOW)/place/$(TOP).def $(FLOW)/cts/$(TOP).def $(FLOW)/finish/$(TOP).def
 views: $(FLOW)/views.stamp
 
 $(FLOW)/views.stamp: $(FLOW)/gds.stamp FORCE
-	$(call stage,$< $(FLOW)/finish/$(TOP).odb $(VIEW_RULES) $(VIEW_CELL_REPORTS) flow/views.tcl scripts/approved_report.py $(BACKEND_INPUTS),\
+	$(call stage,$< $(FLOW)/finish/$(TOP).odb $(VIEW_RULES) $(VIEW_CELL_REPORTS) flow/views.tcl scripts/approved_report.py $(BACKEND_INPUTS) \
+	    $(SIGNOFF_DIR)/sdc.tcl,\
 	  rm -rf $(FLOW)/views && mkdir -p $(FLOW)/views \
 	  $(foreach pair,$(VIEW_CORNERS),&& VIEWS=$(FLOW)/views FINISHED=$(FLOW)/finish/$(TOP) EXTRACTION_RULES=$(VIEW_RULES) \
 	     VIEW_CORNER=$(word 1,$(subst :, ,$(pair))) VIEW_LEF=$(if $(findstring slow,$(pair)),1,0) \
 	     VIEW_LIBS="$(APPROVED)/sg13g2_stdcell_approved_$(word 1,$(subst :, ,$(pair))).lib $(KIT)/sg13g2_sram/lib/$(MACRO)_$(word 2,$(subst :, ,$(pair))).lib" \
 	     $(call backend_command,flow/views.tcl,$(FLOW)/views/$(word 1,$(subst :, ,$(pair))).log)) \
 	  && cp $(FLOW)/gds/$(TOP).gds $(FLOW)/finish/$(TOP).v $(FLOW)/views/ \
-	  && cp $(SDC_FUNC) $(SDC_SHIFT) $(FLOW)/views/ \
 	  && rm $(FLOW)/views/view_func.sdc $(FLOW)/views/view_shift.sdc \
 	  && { python3 scripts/approved_report.py $(VIEW_CELL_REPORTS) > $(FLOW)/views/approved_cells.txt \
 	       || { tail -5 $(FLOW)/views/approved_cells.txt; exit 1; }; })

@@ -67,14 +67,24 @@ proc read_view_sdc {sdc view} {
   read_sdc $view
 }
 
-# functional model
+# Each mode's constraints go into the views as sign-off reads them, with the port delays resolved against this
+# corner's clock tree, so that the chip reads them without the sign-off helper. Only the mode of commands is timed,
+# and set_mode keeps the parasitics.
 set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(SDC_FUNC)
+write_sdc $views/$::env(TOP)_func_$corner.sdc
+
+# functional model
+set_mode func_model
 read_view_sdc $::env(SDC_FUNC) $views/view_func.sdc
 write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $views/$::env(TOP)_$corner.lib
 
 # The functional model holds the scan ports static, with no hold check at scan_in, so shift has a model of its own.
-# set_mode drops the functional constraints and keeps the parasitics.
 set_mode shift
+read_sdc $::env(SDC_SHIFT)
+write_sdc $views/$::env(TOP)_shift_$corner.sdc
+set_mode shift_model
 read_view_sdc $::env(SDC_SHIFT) $views/view_shift.sdc
 write_timing_model -library_name $::env(TOP)_${corner}_shift -cell_name $::env(TOP) \
   $views/$::env(TOP)_${corner}_shift.lib
