@@ -1,8 +1,9 @@
 .PHONY: check-views
 
-# the hand-off views read back as chip integration reads them, against flat timing of the final layout
+# the hand-off views, their constraints included, read back as chip integration reads them, against flat timing of
+# the final layout
 check-views: $(FLOW)/views.stamp
 	python3 scripts/check_views.py --views $(FLOW)/views --layout $(FLOW)/finish/$(TOP).odb --approved $(APPROVED) \
 	  --macro-liberty '$(KIT)/sg13g2_sram/lib/$(MACRO)_{}.lib' --corners "$(VIEW_CORNERS)" \
-	  --limits signoff/$(TOP).limits.toml --sdc-func $(SDC_FUNC) --sdc-shift $(SDC_SHIFT) --tech-lef $(TECH_LEF) \
-	  --cell-lef $(CELL_LEF) --top $(TOP) --tool "$(LAYOUT)" --threads $(THREADS) --work $(FLOW)/check_views
+	  --limits signoff/$(TOP).limits.toml --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --top $(TOP) \
+	  --tool "$(LAYOUT)" --threads $(THREADS) --work $(FLOW)/check_views

@@ -162,8 +162,24 @@ if {$part eq "flat"} {
   }
   read_db $::env(CHECK_ODB)
   read_spef $::env(CHECK_SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(CHECK_SDC)
+
+  # The views' constraints must read alone, as the chip reads them, so any file that they source is refused here,
+  # the sign-off helper included.
+  rename ::source ::check_views_source
+  proc ::source {args} {
+    error "$::env(CHECK_SDC) sources [lindex $args end]"
+  }
+  if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
+    error "$::env(CHECK_SDC) cannot be read: $message"
+  }
+  rename ::source {}
+  rename ::check_views_source ::source
+  foreach {name clock ports} $::env(CHECK_GROUPS) {
+    if {![llength [get_clocks -quiet $clock]]} {
+      error "$::env(CHECK_SDC) has no clock $clock"
+    }
+  }
+
   set ::sta_crpr_enabled $::env(CHECK_CRPR)
 
   # resets timed by their release, as their models are

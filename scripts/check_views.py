@@ -40,6 +40,10 @@ NOTES = [
     "  margin over the model the model's pessimism",
 ]
 MODEL_SUFFIX = {"func": "", "shift": "_shift"}
+# what the constraints of either mode carry as signed off
+SDC_COMMANDS = ["create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_timing_derate",
+                "set_case_analysis", "set_driving_cell", "set_load", "set_max_fanout", "set_input_delay",
+                "set_output_delay"]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal1"
 COVERED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -173,6 +177,32 @@ def check_model(path, corner, cells, ports, failures):
         if pin not in ports:
             failures.append(f"{corner}: {path.name} has a pin {pin} that the netlist lacks")
     return pins
+
+
+# constraints of the views
+
+def view_constraints(options, corner, mode, clocks):
+    """The SDC of one mode and corner, which the chip must be able to read with no other file."""
+    path = options.views / f"{options.top}_{mode}_{corner}.sdc"
+    if not path.exists():
+        raise CheckError(f"{corner} {mode}: the views have no constraints ({path.name} is missing)")
+    text = path.read_text()
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["source"]:
+            sourced = words[-1].strip("{}\"")
+            missing = "" if Path(sourced).exists() else ", which is missing"
+            raise CheckError(f"{path.name} line {number} sources {sourced}{missing}; the views' constraints must "
+                             f"read alone")
+    created = set(re.findall(r"^\s*create_clock\b.*?-name\s+\{?([^\s}]+)", text, flags=re.M))
+    for clock in sorted(clocks):
+        if clock not in created:
+            raise CheckError(f"{path.name} creates no clock {clock}")
+    commands = set(re.findall(r"^\s*([a-z_]+)\b", text, flags=re.M))
+    missing = [command for command in SDC_COMMANDS if command not in commands]
+    if missing:
+        raise CheckError(f"{path.name} has no {' '.join(missing)}")
+    return path
 
 
 # chip constraints from the limits
@@ -324,7 +354,7 @@ def compare_timing(options, corner, macro_corner, ports, limits, failures, table
                           for name, clocks in groups.items() for clock, members in clocks.items())
         flat = parse_timing(session(options, f"flat_{mode}_{corner}", {
             "CHECK_PART": "flat", "CHECK_LIBS": f"{cell_liberty} {macro_liberty}", "CHECK_ODB": str(options.layout),
-            "CHECK_SPEF": str(spef), "CHECK_SDC": str(options.sdc[mode]), "CHECK_GROUPS": listed,
+            "CHECK_SPEF": str(spef), "CHECK_SDC": str(options.sdc[(corner, mode)]), "CHECK_GROUPS": listed,
             "CHECK_RELEASE_PORTS": " ".join(RELEASE_PORTS[mode]), "CHECK_CRPR": str(CRPR[mode])}),
             f"flat_{mode}_{corner}")
 
@@ -475,7 +505,7 @@ def number(value):
     return "-" if value is None else f"{value:.4f}"
 
 
-def write_table(path, table, clocks_table, abstract, failures, tolerance):
+def write_table(path, table, clocks_table, constraints, abstract, failures, tolerance):
     lines = [f"interface slack, the model in a chip top against flat timing of the layout, in ns; "
              f"limit {tolerance * 1000:.0f} ps", ""]
     lines.append(f"{'interface':<14}{'mode':<7}{'corner':<18}{'check':<7}{'model':>10}{'flat':>10}{'difference':>12}"
@@ -496,6 +526,8 @@ def write_table(path, table, clocks_table, abstract, failures, tolerance):
         lines.append(f"{clock:<12}{corner:<18}{model_early:>10.4f}{model_late:>10.4f}{flat_early:>10.4f}"
                      f"{flat_late:>10.4f}{difference:>11.4f}  {state:<6}{middle:>10.4f}{port_mean:>10.4f}"
                      f"{middle - port_mean:>11.4f}{count:>7}{everything:>10.4f}")
+    if constraints:
+        lines += ["", constraints]
     if abstract:
         lines += ["", abstract]
     lines += [""] + [f"fail: {failure}" for failure in failures]
@@ -513,8 +545,6 @@ def main():
     parser.add_argument("--macro-liberty", required=True, help="memory Liberty, {} standing for its corner")
     parser.add_argument("--corners", required=True, help="CORNER:MEMORY_CORNER pairs")
     parser.add_argument("--limits", type=Path, required=True)
-    parser.add_argument("--sdc-func", type=Path, required=True)
-    parser.add_argument("--sdc-shift", type=Path, required=True)
     parser.add_argument("--tech-lef", type=Path, required=True)
     parser.add_argument("--cell-lef", type=Path, required=True)
     parser.add_argument("--top", default="dereverb")
@@ -526,18 +556,17 @@ def main():
     parser.add_argument("--parts", default="timing,abstract")
     options = parser.parse_args()
     # the sessions run in the checkout, so paths given from elsewhere are made whole
-    for name in ("views", "layout", "approved", "limits", "sdc_func", "sdc_shift", "tech_lef", "cell_lef", "work"):
+    for name in ("views", "layout", "approved", "limits", "tech_lef", "cell_lef", "work"):
         setattr(options, name, getattr(options, name).resolve())
     options.corners = [tuple(pair.split(":")) for pair in options.corners.split()]
-    options.sdc = {"func": options.sdc_func, "shift": options.sdc_shift}
     options.work.mkdir(parents=True, exist_ok=True)
     parts = options.parts.split(",")
 
-    failures, table, clocks_table, abstract = [], [], [], ""
+    failures, table, clocks_table, abstract, constraints = [], [], [], "", ""
     try:
         if any(len(pair) != 2 for pair in options.corners) or set(parts) - {"timing", "abstract"}:
             raise CheckError(f"corners {options.corners} or parts {parts} not understood")
-        for path in (options.limits, options.sdc_func, options.sdc_shift, options.views / f"{options.top}.v"):
+        for path in (options.limits, options.views / f"{options.top}.v"):
             if not path.exists():
                 raise CheckError(f"{path} is missing")
         with open(options.limits, "rb") as source:
@@ -545,13 +574,22 @@ def main():
         ports = netlist_ports(options.views / f"{options.top}.v", options.top)
         top_netlists(ports, options.top, options.work)
         if "timing" in parts:
+            # every corner's constraints before the first session, so that a bad file fails at once
+            options.sdc = {}
+            for corner, _ in options.corners:
+                for mode in MODES:
+                    clocks = {clock for groups in interface_ports(ports, mode).values() for clock in groups}
+                    options.sdc[(corner, mode)] = view_constraints(options, corner, mode, clocks)
             for corner, macro_corner in options.corners:
                 compare_timing(options, corner, macro_corner, ports, limits, failures, table, clocks_table)
+            constraints = (f"constraints: {len(options.sdc)} SDC files of the views read alone, "
+                           f"{' '.join(sorted(path.name for path in options.sdc.values()))}")
         if "abstract" in parts:
             abstract = check_lef(options, ports, failures)
     except (CheckError, OSError, tomllib.TOMLDecodeError, KeyError, ValueError, IndexError) as error:
         failures.append(str(error))
-    write_table(options.work / "views_check.txt", table, clocks_table, abstract, failures, options.tolerance)
+    write_table(options.work / "views_check.txt", table, clocks_table, constraints, abstract, failures,
+                options.tolerance)
     sys.exit(1 if failures else 0)
 
 

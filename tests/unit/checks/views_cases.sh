@@ -27,9 +27,8 @@ copy_views() {
 check() {
   python3 scripts/check_views.py --views $work/views --layout $flow/finish/dereverb.odb --approved $approved \
     --macro-liberty "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_{}.lib" --corners "$1" \
-    --limits signoff/dereverb.limits.toml --sdc-func constraints/func.sdc --sdc-shift constraints/shift.sdc \
-    --tech-lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef --cell-lef $approved/sg13g2_stdcell_approved.lef \
-    --tool "$tool" --threads 4 --work $work/check --parts $2
+    --limits signoff/dereverb.limits.toml --tech-lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    --cell-lef $approved/sg13g2_stdcell_approved.lef --tool "$tool" --threads 4 --work $work/check --parts $2
 }
 
 # a failing case must also name its own fault
