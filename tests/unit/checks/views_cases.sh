@@ -1,6 +1,7 @@
 #!/bin/bash
 # the views check must pass the views as written and fail a model of another corner, a model without the core
-# reset or its arc, and an abstract short of a port
+# reset or its arc, an abstract short of a port, and constraints that source a file, cannot be read, lack a clock
+# or the driving cells, or are missing
 cd "$(dirname "$0")/../../.."
 flow=${FLOW:-build/flow}
 approved=${APPROVED:-build/approved}
@@ -89,3 +90,50 @@ awk '/pin\("core_rst_n"\)/ { skip = 1; depth = 0 }
   skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) { skip = 0 }; next } { print }' \
   $flow/views/dereverb_typ_1p20V_25C.lib > $work/views/dereverb_typ_1p20V_25C.lib
 expect fail "model without core_rst_n" "has no pin core_rst_n" "$typical" timing
+
+# constraints that source a file, whether it is there or not
+copy_views
+rm $work/views/dereverb_func_typ_1p20V_25C.sdc
+{ echo "source $work/missing/sdc.tcl"; cat $flow/views/dereverb_func_typ_1p20V_25C.sdc; } \
+  > $work/views/dereverb_func_typ_1p20V_25C.sdc
+expect fail "func constraints sourcing a missing file" "sources $work/missing/sdc.tcl, which is missing" \
+  "$typical" timing
+
+copy_views
+rm $work/views/dereverb_shift_typ_1p20V_25C.sdc
+cp constraints/shift.sdc $work/views/dereverb_shift_typ_1p20V_25C.sdc
+expect fail "shift constraints copied from the sources" "dereverb_shift_typ_1p20V_25C.sdc line [0-9]* sources" \
+  "$typical" timing
+
+# a source out of the first word's place reaches the session, which refuses it
+copy_views
+rm $work/views/dereverb_func_typ_1p20V_25C.sdc
+echo "# nothing but a comment" > $work/present.tcl
+{ cat $flow/views/dereverb_func_typ_1p20V_25C.sdc; echo "if {1} { source $work/present.tcl }"; } \
+  > $work/views/dereverb_func_typ_1p20V_25C.sdc
+expect fail "func constraints sourcing a file inside a condition" "cannot be read: .*sources $work/present.tcl" \
+  "$typical" timing
+
+copy_views
+rm $work/views/dereverb_func_typ_1p20V_25C.sdc
+head -c -10 $flow/views/dereverb_func_typ_1p20V_25C.sdc > $work/views/dereverb_func_typ_1p20V_25C.sdc
+expect fail "func constraints cut short" "dereverb_func_typ_1p20V_25C.sdc cannot be read" "$typical" timing
+
+copy_views
+rm $work/views/dereverb_shift_typ_1p20V_25C.sdc
+expect fail "no shift constraints" "the views have no constraints (dereverb_shift_typ_1p20V_25C.sdc is missing)" \
+  "$typical" timing
+
+copy_views
+rm $work/views/dereverb_func_typ_1p20V_25C.sdc
+grep -v '^create_clock -name fabric_clk ' $flow/views/dereverb_func_typ_1p20V_25C.sdc \
+  > $work/views/dereverb_func_typ_1p20V_25C.sdc
+expect fail "func constraints without fabric_clk" "dereverb_func_typ_1p20V_25C.sdc creates no clock fabric_clk" \
+  "$typical" timing
+
+# the copy that the model is written from, which the chip's drivers replace
+copy_views
+rm $work/views/dereverb_func_typ_1p20V_25C.sdc
+grep -v '^set_driving_cell ' $flow/views/dereverb_func_typ_1p20V_25C.sdc > $work/views/dereverb_func_typ_1p20V_25C.sdc
+expect fail "func constraints without driving cells" "dereverb_func_typ_1p20V_25C.sdc has no set_driving_cell" \
+  "$typical" timing
