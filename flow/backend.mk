@@ -66,15 +66,16 @@ VIEW_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pattern
 VIEW_CELL_REPORTS := $(FLOW)/synth/$(TOP).v $(FLOW)/place/$(TOP).def $(FLOW)/cts/$(TOP).def $(FLOW)/finish/$(TOP).def
 views: $(FLOW)/views.stamp
 
-$(FLOW)/views.stamp: $(FLOW)/gds.stamp FORCE
-	$(call stage,$< $(FLOW)/finish/$(TOP).odb $(VIEW_RULES) $(VIEW_CELL_REPORTS) flow/views.tcl scripts/approved_report.py $(BACKEND_INPUTS) \
-	    $(SIGNOFF_DIR)/sdc.tcl,\
-	  rm -rf $(FLOW)/views && mkdir -p $(FLOW)/views \
-	  $(foreach pair,$(VIEW_CORNERS),&& VIEWS=$(FLOW)/views FINISHED=$(FLOW)/finish/$(TOP) EXTRACTION_RULES=$(VIEW_RULES) \
+views_recipe = rm -rf $(1)/views && mkdir -p $(1)/views \
+	  $(foreach pair,$(VIEW_CORNERS),&& VIEWS=$(1)/views FINISHED=$(1)/finish/$(TOP) EXTRACTION_RULES=$(VIEW_RULES) \
 	     VIEW_CORNER=$(word 1,$(subst :, ,$(pair))) VIEW_LEF=$(if $(findstring slow,$(pair)),1,0) \
 	     VIEW_LIBS="$(APPROVED)/sg13g2_stdcell_approved_$(word 1,$(subst :, ,$(pair))).lib $(KIT)/sg13g2_sram/lib/$(MACRO)_$(word 2,$(subst :, ,$(pair))).lib" \
-	     $(call backend_command,flow/views.tcl,$(FLOW)/views/$(word 1,$(subst :, ,$(pair))).log)) \
-	  && cp $(FLOW)/gds/$(TOP).gds $(FLOW)/finish/$(TOP).v $(FLOW)/views/ \
-	  && rm $(FLOW)/views/view_func.sdc $(FLOW)/views/view_shift.sdc \
-	  && { python3 scripts/approved_report.py $(VIEW_CELL_REPORTS) > $(FLOW)/views/approved_cells.txt \
-	       || { tail -5 $(FLOW)/views/approved_cells.txt; exit 1; }; })
+	     $(call backend_command,flow/views.tcl,$(1)/views/$(word 1,$(subst :, ,$(pair))).log)) \
+	  && cp $(1)/gds/$(TOP).gds $(1)/finish/$(TOP).v $(1)/views/ \
+	  && rm $(1)/views/view_func.sdc $(1)/views/view_shift.sdc \
+	  && { python3 scripts/approved_report.py $(2) > $(1)/views/approved_cells.txt \
+	       || { tail -5 $(1)/views/approved_cells.txt; exit 1; }; }
+VIEW_INPUTS := $(VIEW_RULES) flow/views.tcl scripts/approved_report.py $(BACKEND_INPUTS) $(SIGNOFF_DIR)/sdc.tcl
+
+$(FLOW)/views.stamp: $(FLOW)/gds.stamp FORCE
+	$(call stage,$< $(FLOW)/finish/$(TOP).odb $(VIEW_CELL_REPORTS) $(VIEW_INPUTS),$(call views_recipe,$(FLOW),$(VIEW_CELL_REPORTS)))

@@ -51,3 +51,7 @@ HOLD_CHECKED = CHECKED=$(HOLD) CHECKED_SYNTH=$(HOLD)/synth CHECKED_RTL="$(HOLD_R
 
 hold-check-%: FORCE
 	$(MAKE) --no-print-directory $* $(HOLD_CHECKED)
+
+HOLD_CELL_REPORTS := $(HOLD)/synth/$(TOP).v $(HOLD)/finish/$(TOP).def
+$(HOLD)/views.stamp: $(HOLD)/gds.stamp $(HOLD)/synth.stamp FORCE
+	$(call stage,$< $(HOLD)/finish/$(TOP).odb $(HOLD_CELL_REPORTS) $(VIEW_INPUTS),$(call views_recipe,$(HOLD),$(HOLD_CELL_REPORTS)))
