@@ -260,9 +260,9 @@ was rejected).
    * - 0x000
      - ``ID``
      - RO
-     - 0xDE7B010\ *L*
-     - [31:16] 0xDE7B, [15:8] version 0x01, [7:4] 0, [3:0] ``LANES``
-       (0xDE7B0103 at three lanes)
+     - 0xDE7B020\ *L*
+     - [31:16] 0xDE7B, [15:8] version 0x02, [7:4] 0, [3:0] ``LANES``
+       (0xDE7B0202 at two lanes)
    * - 0x004
      - ``CTRL``
      - RW
@@ -278,12 +278,12 @@ was rejected).
      - ``IRQ_STATUS``
      - W1C
      - 0x00000000
-     - [0] ``FRAME_DONE``, [1] ``ERROR``
+     - [0] ``FRAME_DONE``, [1] ``ERROR``, [2] ``HOLD``
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - 0x00000000
-     - [0] ``FRAME_DONE``, [1] ``ERROR``
+     - [0] ``FRAME_DONE``, [1] ``ERROR``, [2] ``HOLD``
    * - 0x014
      - ``LAMBDA``
      - RW
@@ -351,10 +351,20 @@ STATUS
 ``IRQ_STATUS.FRAME_DONE`` is set at every frame done.
 ``IRQ_STATUS.ERROR`` is set by every event that sets ``FRAMING_ERROR``,
 ``OVERRUN`` or ``REJECTED``, whether or not that bit was already 1.
+``IRQ_STATUS.HOLD`` is set by every frame done whose status transfer carries
+``HOLD`` = 1, that is, every frame done after which ``STATUS.HOLD`` reads 1,
+whether or not the bit was already 1. A frame done with ``HOLD`` = 0 leaves it
+as it is.
 
-``irq_frame`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, taken from a
-register, so it follows a change of either register one ``fabric_clk`` cycle
-later.
+``irq_frame`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 0 to 2,
+taken from a register, so it follows a change of either register one
+``fabric_clk`` cycle later.
+
+Release 1.0 (``ID`` version 0x01) has no ``HOLD`` interrupt. Bit 2 of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 there and ignores writes, and
+firmware learns of a held update only by reading ``STATUS.HOLD``, which shows
+the last frame done alone. Release 1.1 (version 0x02) adds the interrupt and
+changes nothing else at the ports or registers.
 
 Band reset
 ----------
@@ -489,7 +499,15 @@ Requests that meet
        later frame start.
    * - W1C write to a ``STATUS`` or ``IRQ_STATUS`` bit in the cycle in
        which an event sets it
-     - The new event wins and the bit stays 1.
+     - The new event wins and the bit stays 1. This holds for
+       ``IRQ_STATUS.HOLD`` and a frame done with ``HOLD`` = 1 as for the
+       other bits.
+   * - W1C write to ``IRQ_STATUS.HOLD`` in the cycle of a frame done with
+       ``HOLD`` = 0
+     - The write wins and the bit reads 0. ``STATUS.HOLD`` reads 0 too.
+   * - write to ``IRQ_ENABLE.HOLD`` in the cycle in which ``IRQ_STATUS.HOLD``
+       is set
+     - ``irq_frame`` follows both new values one ``fabric_clk`` cycle later.
    * - status event during a read of ``STATUS`` or ``IRQ_STATUS``
      - The order is free. The event is seen by this read or by the next one.
    * - history write from the input and history read for processing

@@ -780,3 +780,38 @@ is fixed:
 
 A later change of the RTL needs a reason from a report, a review finding or a
 failing test, and is made as an ECO on the frozen design.
+
+Release 1.1
+===========
+
+Release 1.1 makes ``STATUS.HOLD`` an interrupt source (``IRQ_STATUS`` and
+``IRQ_ENABLE`` bit 2, ``ID`` version 0x02), as the *Dereverberator interface*
+describes in sections Registers and Requests that meet. The change lies in
+``ahb_regs`` alone and on the fabric clock. The core domain, both crossings,
+the streams and every other register keep the behaviour of 1.0.
+
+The RTL and testbench of 1.0 stay in ``rtl/`` and ``tb/``, and the change is
+kept as patches in ``eco/`` that the build applies to a copy. The patched RTL
+is synthesized only as the reference for equivalence. The layout of 1.1 is
+the 1.0 database with the change added as a functional ECO, so the outline,
+the pins, the floorplan and the place of every 1.0 cell are those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Part of the change
+     - Cells
+   * - ``IRQ_STATUS.HOLD`` register and its next state
+     - one scan flip-flop, seven gates
+   * - ``IRQ_ENABLE.HOLD`` register and its next state
+     - one scan flip-flop, three gates
+   * - third term of ``irq_frame``
+     - one gate
+   * - read data of bit 2 and the ``ID`` version
+     - fifteen gates
+   * - clock of the two registers
+     - one leaf buffer, where the nearest leaf of ``fabric_clk`` is full
+
+The two flip-flops join scan chain 15, the ``fabric_clk`` chain, which grows
+from 301 to 303 flip-flops.
