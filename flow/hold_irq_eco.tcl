@@ -388,6 +388,10 @@ foreach inst $added {
   }
 }
 foreach inst $order {
+  # a new leaf buffer goes beside the two registers that it clocks
+  if {[info exists buffer] && $inst eq $buffer} {
+    lassign [centre $new_flops] target_x target_y
+  }
   set width [[$inst getMaster] getWidth]
   set best ""
   set best_distance ""
