@@ -30,10 +30,14 @@ hold-synth-run:
 
 # the layout change on the saved 1.0 database
 $(HOLD)/layout.stamp: $(FLOW)/finish.stamp FORCE
-	$(call stage,$< $(HOLD_START).odb $(FLOW)/place/place.log flow/hold_irq_eco.tcl $(BACKEND_INPUTS),\
+	$(call stage,$< $(HOLD_START).odb $(FLOW)/place/place.log flow/hold_irq_eco.tcl scripts/eco_region.py \
+	    $(FLOW)/route/reports/congestion_repair.rpt $(BACKEND_INPUTS),\
 	  mkdir -p $(HOLD)/layout/reports \
 	  && START=$(HOLD_START) RESULT=$(HOLD)/layout/$(TOP) REPORTS=$(HOLD)/layout/reports SCAN_RECORD=$(FLOW)/place/place.log \
-	     $(call backend_command,flow/hold_irq_eco.tcl,$(HOLD)/layout/eco.log))
+	     $(call backend_command,flow/hold_irq_eco.tcl,$(HOLD)/layout/eco.log) \
+	  && python3 scripts/eco_region.py --congestion $(FLOW)/route/reports/congestion_repair.rpt \
+	     --added $(HOLD)/layout/reports/added.txt --touched $(HOLD)/layout/reports/touched.txt \
+	     > $(HOLD)/layout/reports/region.txt && cat $(HOLD)/layout/reports/region.txt)
 
 $(HOLD)/finish.stamp: $(HOLD)/layout.stamp FORCE
 	$(call stage,$< $(HOLD)/layout/$(TOP).odb flow/finish.tcl $(BACKEND_INPUTS),mkdir -p $(HOLD)/finish/reports \
