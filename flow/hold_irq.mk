@@ -59,3 +59,12 @@ hold-check-%: FORCE
 HOLD_CELL_REPORTS := $(HOLD)/synth/$(TOP).v $(HOLD)/finish/$(TOP).def
 $(HOLD)/views.stamp: $(HOLD)/gds.stamp $(HOLD)/synth.stamp FORCE
 	$(call stage,$< $(HOLD)/finish/$(TOP).odb $(HOLD_CELL_REPORTS) $(VIEW_INPUTS),$(call views_recipe,$(HOLD),$(HOLD_CELL_REPORTS)))
+
+# the ECO's cells and nets in their region, for the record
+hold-picture: $(HOLD)/finish.stamp
+	mkdir -p $(HOLD)/pictures
+	PICTURE_DEF=$(HOLD)/finish/$(TOP).def PICTURE_LAYOUT=$(HOLD)/pictures/eco_region_full.png \
+	  PICTURE_AREA="1150 1780 1360 1900" PICTURE_CELLS="*hold_irq* u_regs.irq_status?2?* u_regs.irq_enable?2?*" \
+	  PICTURE_NETS="*hold_irq* u_regs.irq_status?2? u_regs.irq_enable?2?" \
+	  $(call picture_command,flow/picture.tcl,$(HOLD)/pictures/eco_region.log)
+	convert $(HOLD)/pictures/eco_region_full.png -resize 900x $(HOLD)/pictures/eco_region.png

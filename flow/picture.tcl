@@ -11,5 +11,18 @@ set area [list 0 0 [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / do
 # save_image needs an area when the window has never been drawn
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+set resolution 2.5
+
+# a region in um, with the named cells and nets alone highlighted
 gui::set_display_controls "Nets/Signal" visible false
-save_image -area $area -resolution 2.5 $::env(PICTURE_LAYOUT)
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+  set resolution 0.1
+  foreach pattern $::env(PICTURE_CELLS) {
+    select -type Inst -name $pattern -highlight 0
+  }
+  foreach pattern $::env(PICTURE_NETS) {
+    select -type Net -name $pattern -highlight 1
+  }
+}
+save_image -area $area -resolution $resolution $::env(PICTURE_LAYOUT)
