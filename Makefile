@@ -48,12 +48,16 @@ define stage
 endef
 
 .PHONY: all test libs synth floorplan place pictures final-picture check-floorplan check-layout check-antenna check-cells check-scan check-xprop check-grid check-margin equivalence \
-	ci-flow signoff lanes lanes-one clean FORCE
+	ci-flow signoff lanes lanes-one prove-fetch-par clean FORCE
 
 all: ci-flow
 
 test:
 	tests/run_tests.sh
+
+# the surviving fetch_par mutant, checked at every read of the register
+prove-fetch-par:
+	tests/proofs/fetch_par.sh survivor
 
 ci-flow: check-floorplan check-cells equivalence
 
