@@ -109,10 +109,13 @@ Liberty models
 
 Verification
    The testbench compares the output stream in Q1.15 and not the FP32
-   results inside. One control mutant survives (``fetch_par``, taken as
-   equivalent). The register-level equivalence of the sign-off command rests
-   964 of 50,423 compare points on random simulation, and the project's own
-   equivalence check proves the final netlist equal to the RTL.
+   results inside. One control mutant survives (``fetch_par`` loaded on
+   every edge). It is believed equivalent but not proved, because the
+   equivalence checker and an open model check both ended without an answer
+   (``tb/README.rst``, Limits). The register-level equivalence of the
+   sign-off command rests 964 of 50,423 compare points on random simulation,
+   and the project's own equivalence check proves the final netlist equal to
+   the RTL.
 
 Power
    Power comes from a workload run without cell delays, so glitch power is
