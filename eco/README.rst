@@ -81,15 +81,18 @@ Sign-off of the patched copy
 twelve runs took 32 s together (38.5 s under a heavier machine load, where the
 1.0 bench took 37.6 s), 97.65% of lines and 97.63% of branches are covered,
 and the mutant draw catches 29 of 30 and 19 of 20. None of the six mutants
-drawn in ``ahb_regs`` survives. The two survivors are the ones of release 1.0.
+drawn in ``ahb_regs`` survives. The patched text of ``ahb_regs`` moves the
+draw, so it differs from that of 1.0: the ``fetch_par`` survivor is the one of
+1.0, and the clock gate survivor is drawn here for the first time.
 
 ==========================================  ====================================================
 Survivor                                    Reason
 ==========================================  ====================================================
 ``clock_gate.sv:8``, ``scan_en`` stuck at   ``scan_en`` is tied to 0 in functional mode, so the
 0 at pin SCE of ``u_band_clock_gate``       pin never rises in a bench run.
-``band_sequencer.sv:368``, ``fetch_go``     Changes ``fetch_par`` only between two history
-stuck at 1 in the logic of ``fetch_par``    fetches, where nothing reads it (see ``tb/README.rst``).
+``band_sequencer.sv:368``, ``fetch_go``     Changes ``fetch_par`` after a fetch has ended and
+stuck at 1 in the logic of ``fetch_par``    at frame end. Not proved equivalent, listed as a
+                                            survivor (see ``tb/README.rst``, section Limits).
 ==========================================  ====================================================
 
 Because the draw rarely lands on the new bit, eleven faults were also put into
