@@ -66,7 +66,6 @@ synth: $(FLOW)/synth.stamp
 floorplan: $(FLOW)/floorplan.stamp
 place: $(FLOW)/place.stamp
 pictures: $(FLOW)/pictures.stamp
-equivalence: $(FLOW)/equivalence.stamp
 
 $(FLOW)/libs.stamp: FORCE
 	$(call stage,scripts/approved_libs.py $(KIT_VIEWS),python3 scripts/approved_libs.py $(APPROVED) > $(FLOW)/libs.log)
