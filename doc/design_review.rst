@@ -6,6 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. Findings R1 to R14 come from the
 review of the first plan and S1 to S4 from the review of the plan with those
 fixes in. Every fix below is part of the *Dereverberator specification*.
+Findings P1 and P2 came from the first layouts, and V1 to V3 from the review of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +221,32 @@ fixes in. Every fix below is part of the *Dereverberator specification*.
      - At least two rows (7.56 um) between memories back to back.
      - ``scripts/check_floorplan.py`` in CI (back-to-back gaps), and the
        DRC of the sign-off run on the second layout (*Second sign-off*).
+   * - V1
+     - Found in the review of release 1.0. The views copied
+       ``constraints/func.sdc`` and ``shift.sdc``, which source the sign-off
+       command's helper by an absolute path of the build machine, so chip
+       integration could not read them.
+     - serious
+     - Each corner's views session writes a standalone SDC for each mode
+       after the clock tree, with the port delays resolved
+       (``dereverb_func_<corner>.sdc``, ``dereverb_shift_<corner>.sdc``),
+       for 1.0 and 1.1 alike.
+     - ``make check-views`` reads them with the helper absent, and
+       ``tests/unit/checks/views_cases.sh`` shows it failing on a view SDC
+       that sources a missing file, among seven such cases.
+   * - V2
+     - Found in the review of release 1.0. The surviving ``fetch_par``
+       mutant was called equivalent with no proof.
+     - minor
+     - None in the design. The mutant is described exactly and listed as
+       an unproved survivor.
+     - ``make prove-fetch-par`` (no answer within 900 s) and the
+       equivalence checker's runs (``tools/README.rst``); ``tb/README.rst``,
+       section Limits.
+   * - V3
+     - Found in the review of release 1.0. 222 gcell edges stay over the
+       adjusted capacity, all with free tracks.
+     - minor
+     - None. The 1.1 ECO was judged against them.
+     - Record *HOLD interrupt ECO*: none within 100 um of the change and
+       none on its nets.
