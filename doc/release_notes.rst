@@ -2,6 +2,76 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 makes ``STATUS.HOLD`` an interrupt source: ``IRQ_STATUS`` and
+``IRQ_ENABLE`` bit 2, ``HOLD``, and ``ID`` version 0x02 (0xDE7B0202 at two
+lanes), as the *Dereverberator interface* describes in sections Registers and
+Requests that meet. In 1.0 the bit reads 0 and ignores writes, and firmware
+has to poll ``STATUS.HOLD``. Nothing else changes at the ports or registers,
+and the core domain, the crossings and the streams behave as in 1.0.
+
+The change is a functional ECO on the 1.0 layout (record *HOLD interrupt
+ECO*): 26 gates, two scan flip-flops in chain 15 and one ``fabric_clk`` leaf
+buffer, placed in filler gaps beside the register slave without moving a 1.0
+cell, with 91 nets rerouted. The outline, the pins, their order and the
+place of every 1.0 cell are those of 1.0. The LEF abstract differs from
+1.0's only in the antenna areas of two AHB input pins, whose nets were
+rerouted, and the Liberty models, SPEF and SDC are written anew from the ECO
+layout. The RTL and testbench of 1.0 stay in ``rtl/`` and ``tb/``, and
+1.1 applies ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - release commit
+     - not made yet; the recorded sign-off run of both configurations is
+       at commit ``e65592a``
+   * - layout
+     - the 1.0 database of run closure-5 with the ECO of ``make hold-layout``
+   * - sign-off configuration
+     - ``signoff/dereverb-eco.toml``, beside ``signoff/dereverb.toml`` of 1.0
+   * - hand-off views
+     - ``make hold-views``: the views of 1.0's list for the ECO layout, in
+       ``build/hold_irq/views``
+
+Sign-off of 1.1
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at commit
+``e65592a`` gave ``SIGNOFF PASS dereverb: 29 passed`` for 1.0 and
+``SIGNOFF PASS dereverb-eco: 30 passed`` for 1.1, and the own checks of both
+layouts passed (record *HOLD interrupt ECO*). The run with the release bars
+at the release commit is still to be made.
+
+Closed in 1.1
+-------------
+
+* The views carry, for each mode and corner, a standalone SDC written after
+  the clock tree with the port delays resolved, and ``make check-views``
+  reads them with the sign-off helper absent. The copies of
+  ``constraints/*.sdc``, which sourced the helper by an absolute path, are no
+  longer in the views.
+
+Open in 1.1
+-----------
+
+* The ``fetch_par`` mutant of 1.0 is not proved equivalent and stays a
+  listed survivor: the equivalence checker finds the sequencer alone
+  different at ``fetch_par`` and gave no answer on the whole design, and the
+  model check of ``make prove-fetch-par`` ends without an answer in its 900 s
+  (``tb/README.rst``, section Limits). The draw of the patched copy also
+  leaves a clock gate mutant that shows only with ``scan_en`` high
+  (``eco/README.rst``). Both draws meet the mutant bars.
+* The routing margin of 1.0 stays open (222 gcell edges over the adjusted
+  capacity, all with free tracks). None of them lies within 100 um of the
+  ECO, and none of its nets crosses one.
+* Every known limitation of 1.0 below holds for 1.1 as well.
+
 Release 1.0
 ===========
 

@@ -192,6 +192,15 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - n/a
      - 0 (main 590 rules)
      - 4.99 mm2 die
+   * - hold-irq (1.1 ECO)
+     - *HOLD interrupt ECO*
+     - sign-off
+     - +0.501
+     - 0
+     - +0.104
+     - none near the ECO
+     - 0 (main 590 rules)
+     - 4.99 mm2 die, 29 cells added
 
 The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
 the stacks-2 layouts in the outline computed from it (core 2,603.5 x
@@ -206,3 +215,8 @@ count. The sign-off rows take the sign-off command's extraction and decks.
 The record *Views read back* compares the hand-off views of closure-5, read
 as chip integration reads them, with flat timing of the layout, by interface
 and corner.
+
+The record *HOLD interrupt ECO* holds the release 1.1 change on the 1.0
+layout and the recorded sign-off run of both configurations at commit
+``e65592a``. Its overflow entry reads the 222 markers of the 1.0 global route
+against the region of the change.

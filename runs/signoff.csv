@@ -18,3 +18,22 @@ dereverb,setup_slack_ns,0.501323
 dereverb,synth_cells,122422
 dereverb,timed_endpoints,69005
 dereverb,wire_length_um,8.65419e+06
+dereverb-eco,band_lane_cycles,474
+dereverb-eco,bench_band_cycles,237
+dereverb-eco,bench_frame_cycles,8521
+dereverb-eco,bench_lanes,2
+dereverb-eco,cell_area_um2,2.1635e+06
+dereverb-eco,core_area_um2,4.81961e+06
+dereverb-eco,die_area_um2,4.99213e+06
+dereverb-eco,die_aspect,1.41445
+dereverb-eco,excepted_endpoints,453
+dereverb-eco,exceptions,17
+dereverb-eco,frame_lane_cycles,17042
+dereverb-eco,hold_slack_ns,0.103856
+dereverb-eco,max_delays_ns,28.6458
+dereverb-eco,period_ns,7.8125
+dereverb-eco,power_mw,42.1954
+dereverb-eco,setup_slack_ns,0.501323
+dereverb-eco,synth_cells,122645
+dereverb-eco,timed_endpoints,69017
+dereverb-eco,wire_length_um,8.65764e+06
