@@ -97,3 +97,21 @@ It ran on the same views after the sign-off run (rc 0)::
     slow delays under the typical header: fail as expected
     core_rst_n without its arc: fail as expected
     model without core_rst_n: fail as expected
+
+Standalone constraints
+======================
+
+After the review of release 1.0, the views no longer copy
+``constraints/*.sdc``, which source the sign-off command's helper by an
+absolute path. Each corner's views session writes a standalone SDC for each
+mode after the clock tree, with the port delays resolved against that
+corner's reference registers, and ``make check-views`` reads those files with
+``source`` disabled. On the release 1.0 layout the check passed with the
+interface and clock tables above unchanged, and ``views_cases.sh`` gained
+seven cases that must fail, each of which did: a view SDC that sources a
+missing file, one that sources the helper, one that sources a file inside a
+condition, one cut short, a missing shift file, one without ``fabric_clk``
+and one without driving cells. The resolved port delays count from the
+reference register that the views' extraction picks, which differs from
+sign-off's choice at some corners. The two registers' clock arrivals differ
+by at most 6.2 ps (``core_clk``, typical corner).
