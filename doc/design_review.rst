@@ -238,9 +238,12 @@ release 1.0.
      - Found in the review of release 1.0. The surviving ``fetch_par``
        mutant was called equivalent with no proof.
      - minor
-     - None in the design. The mutant is described exactly and listed as
-       an unproved survivor.
-     - ``make prove-fetch-par`` (no answer within 900 s) and the
+     - None in the design. The mutant is described exactly, and a proof
+       with helper invariants shows the mutated register equal to the
+       original in every cycle where a unit reads it; the list of reads is
+       taken from the RTL.
+     - ``make prove-fetch-par`` (k-induction at depth 8, proved in 2 s; the
+       complemented register fails it), also a line of ``make test``; the
        equivalence checker's runs (``tools/README.rst``); ``tb/README.rst``,
        section Limits.
    * - V3

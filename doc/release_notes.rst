@@ -56,17 +56,21 @@ Closed in 1.1
   reads them with the sign-off helper absent. The copies of
   ``constraints/*.sdc``, which sourced the helper by an absolute path, are no
   longer in the views.
+* The ``fetch_par`` mutant of 1.0 is proved equivalent: ``make
+  prove-fetch-par`` (also run by ``make test``) proves by k-induction that
+  the mutated register equals the original in every cycle where a unit reads
+  it, with 28 helper invariants proved beside the check, in 2 s; with the
+  complement loaded the proof fails with a counterexample. The list of reads
+  is taken from the RTL and is not itself proved (``tb/README.rst``, section
+  Limits). The design is unchanged.
 
 Open in 1.1
 -----------
 
-* The ``fetch_par`` mutant of 1.0 is not proved equivalent and stays a
-  listed survivor: the equivalence checker finds the sequencer alone
-  different at ``fetch_par`` and gave no answer on the whole design, and the
-  model check of ``make prove-fetch-par`` ends without an answer in its 900 s
-  (``tb/README.rst``, section Limits). The draw of the patched copy also
-  leaves a clock gate mutant that shows only with ``scan_en`` high
-  (``eco/README.rst``). Both draws meet the mutant bars.
+* The draw of the patched copy leaves a clock gate mutant that shows only
+  with ``scan_en`` high (``eco/README.rst``), and the ``fetch_par`` mutant of
+  1.0, which is now proved equivalent at every read of the register (see
+  Closed in 1.1). Both draws meet the mutant bars.
 * The routing margin of 1.0 stays open (222 gcell edges over the adjusted
   capacity, all with free tracks). None of them lies within 100 um of the
   ECO, and none of its nets crosses one.
@@ -180,9 +184,10 @@ Liberty models
 Verification
    The testbench compares the output stream in Q1.15 and not the FP32
    results inside. One control mutant survives (``fetch_par`` loaded on
-   every edge). It is believed equivalent but not proved, because the
-   equivalence checker and an open model check both ended without an answer
-   (``tb/README.rst``, Limits). The register-level equivalence of the
+   every edge). At release 1.0 it was believed equivalent but not proved,
+   because the equivalence checker and an open model check both ended
+   without an answer; the proof came with 1.1 (*Release 1.1*, Closed in
+   1.1). The register-level equivalence of the
    sign-off command rests 964 of 50,423 compare points on random simulation,
    and the project's own equivalence check proves the final netlist equal to
    the RTL.

@@ -91,8 +91,9 @@ Survivor                                    Reason
 ``clock_gate.sv:8``, ``scan_en`` stuck at   ``scan_en`` is tied to 0 in functional mode, so the
 0 at pin SCE of ``u_band_clock_gate``       pin never rises in a bench run.
 ``band_sequencer.sv:368``, ``fetch_go``     Changes ``fetch_par`` after a fetch has ended and
-stuck at 1 in the logic of ``fetch_par``    at frame end. Not proved equivalent, listed as a
-                                            survivor (see ``tb/README.rst``, section Limits).
+stuck at 1 in the logic of ``fetch_par``    at frame end, never in a cycle where it is read:
+                                            proved by ``make prove-fetch-par`` (see
+                                            ``tb/README.rst``, section Limits).
 ==========================================  ====================================================
 
 Because the draw rarely lands on the new bit, eleven faults were also put into

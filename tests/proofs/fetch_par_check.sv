@@ -91,4 +91,69 @@ module fetch_par_check #(
     if (reset_edges == 2'd2 && rst_n && par_read) assert (fetch_par == mutant_par);
   end
 
+  // Helper invariants, proved together with the check above by k-induction. They relate the fetch to the frame,
+  // the slot count to the fetch count, and the history read pipeline to the words counted, so that the check is
+  // inductive; none of them is assumed.
+  logic [5:0] consumed, in_flight;
+  logic [1:0] loaded_count;
+  logic [3:0] words, before0, before1, before2;
+
+  // slots 0 to 31 each take one loaded buffer; slot 32 takes none
+  assign consumed     = !u_sequencer.started ? 6'd0
+                      : u_sequencer.slot == 6'd32 ? 6'd32 : u_sequencer.slot + 6'd1;
+  assign loaded_count = 2'(u_sequencer.loaded[0]) + 2'(u_sequencer.loaded[1]);
+
+  // the words of the current fetch, oldest first: counted, hist_valid, tag_valid[2], [1], [0], then read_step
+  assign words     = u_sequencer.words;
+  assign before2   = words + 4'(hist_valid);
+  assign before1   = before2 + 4'(u_history.tag_valid[2]);
+  assign before0   = before1 + 4'(u_history.tag_valid[1]);
+  assign in_flight = 6'(before0 + 4'(u_history.tag_valid[0]));
+
+  always_comb
+    if (reset_edges == 2'd2 && rst_n) begin
+      // the fetch within the frame
+      assert (!u_sequencer.fetch_busy || u_sequencer.frame_active);
+      assert (!u_sequencer.fetch_busy || fetch_par == u_sequencer.fetch_band[0]);
+      assert (!u_sequencer.fetch_busy || mutant_par == u_sequencer.fetch_band[0]);
+      assert (!u_sequencer.fetch_busy || u_sequencer.fetch_band <= 6'd31);
+      assert (u_sequencer.fetch_band <= 6'd32);
+      assert (u_sequencer.slot <= 6'd32);
+      assert (!u_sequencer.frame_done || (u_sequencer.fetch_band == 6'd0 && !u_sequencer.frame_active
+                                          && !u_sequencer.fetch_busy && u_sequencer.loaded == 2'b00
+                                          && u_sequencer.started && u_sequencer.slot == 6'd32));
+      assert (u_sequencer.frame_active || u_sequencer.frame_done
+              || (u_sequencer.fetch_band == 6'd0 && !u_sequencer.started && u_sequencer.slot == 6'd0));
+      assert (u_sequencer.frame_done || consumed + 6'(loaded_count) <= u_sequencer.fetch_band);
+      assert (!u_sequencer.frame_active || gate_open);
+
+      // words counted and the power unit
+      assert (words <= 4'd9);
+      assert (u_sequencer.fetch_busy || (words == 4'd0 && !u_sequencer.pw_seen));
+      assert (!u_power.active || (u_sequencer.fetch_busy && !u_sequencer.pw_seen && words == 4'd9
+                                  && u_power.cyc <= 5'd18));
+      assert (!u_power.done || (u_sequencer.fetch_busy && !u_sequencer.pw_seen && words == 4'd9));
+      assert (!u_power.done || (!u_power.active && u_power.cyc == 5'd19));
+      assert (!u_sequencer.pw_seen || (u_sequencer.fetch_busy && words == 4'd9 && !u_power.active
+                                       && !u_power.done));
+      assert (u_power.active || u_power.cyc == 5'd19
+              || (u_power.cyc == 5'd0 && u_sequencer.fetch_band == 6'd0 && !fetch_par && !mutant_par
+                  && !u_sequencer.pw_seen && !u_power.done && u_sequencer.loaded == 2'b00));
+
+      // the history read and its pipeline
+      assert (!u_sequencer.hist_req || (u_sequencer.fetch_busy && words == 4'd0 && in_flight == 6'd0
+                                        && !u_history.read_active));
+      assert (u_sequencer.fetch_busy || (in_flight == 6'd0 && !u_history.read_active));
+      assert (!hist_valid || hist_idx == words);
+      assert (!u_history.tag_valid[2] || u_history.tag_step[2] == before2);
+      assert (!u_history.tag_valid[1] || u_history.tag_step[1] == before1);
+      assert (!u_history.tag_valid[0] || u_history.tag_step[0] == before0);
+      assert (!u_history.read_active || (u_history.read_step <= 4'd8
+                                         && 6'(u_history.read_step) == in_flight && !u_sequencer.hist_req));
+      assert (u_history.read_active || u_sequencer.hist_req || in_flight == 6'd9 || in_flight == 6'd0);
+      assert (in_flight <= 6'd9);
+      assert (in_flight != 6'd9 || !u_history.read_active);
+      assert (words != 4'd9 || in_flight == 6'd9);
+    end
+
 endmodule
