@@ -29,8 +29,8 @@ layout. The RTL and testbench of 1.0 stay in ``rtl/`` and ``tb/``, and
    * - Item
      - Value
    * - release commit
-     - not made yet; the recorded sign-off run of both configurations is
-       at commit ``e65592a``
+     - ``f45fd9c`` (the recorded sign-off run of both configurations is at
+       commit ``e65592a``)
    * - layout
      - the 1.0 database of run closure-5 with the ECO of ``make hold-layout``
    * - sign-off configuration
@@ -45,8 +45,13 @@ Sign-off of 1.1
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at commit
 ``e65592a`` gave ``SIGNOFF PASS dereverb: 29 passed`` for 1.0 and
 ``SIGNOFF PASS dereverb-eco: 30 passed`` for 1.1, and the own checks of both
-layouts passed (record *HOLD interrupt ECO*). The run with the release bars
-at the release commit is still to be made.
+layouts passed (record *HOLD interrupt ECO*). ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout at the release commit
+``f45fd9c`` gave ``SIGNOFF PASS dereverb: 30 passed`` and ``SIGNOFF PASS
+dereverb-eco: 31 passed``, with every figure of both configurations equal to
+the recorded run's and the same worst slack in every mode and corner as at
+release 1.0 (func slow setup +0.501 ns, fast hold +0.104 ns), and every own
+check of both layouts passed (record *Release 1.1 sign-off*).
 
 Closed in 1.1
 -------------

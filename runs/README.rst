@@ -201,6 +201,15 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - none near the ECO
      - 0 (main 590 rules)
      - 4.99 mm2 die, 29 cells added
+   * - release 1.1
+     - *Release 1.1 sign-off*
+     - sign-off
+     - +0.501
+     - 0
+     - +0.104
+     - n/a
+     - 0 (main 590 rules)
+     - 4.99 mm2 die, 29 cells added
 
 The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
 the stacks-2 layouts in the outline computed from it (core 2,603.5 x
@@ -219,4 +228,5 @@ and corner.
 The record *HOLD interrupt ECO* holds the release 1.1 change on the 1.0
 layout and the recorded sign-off run of both configurations at commit
 ``e65592a``. Its overflow entry reads the 222 markers of the 1.0 global route
-against the region of the change.
+against the region of the change. The record *Release 1.1 sign-off* holds
+the release run of both configurations at the release commit ``f45fd9c``.
