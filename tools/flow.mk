@@ -18,6 +18,10 @@ synth_command = env SYNTH_THREADS=$(THREADS) \
 	$(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 \
 	|| { tail -30 $(1)/synth.log; exit 1; }
 
+# release 1.2: the same synthesis with clock gates (tools/synth_gated.tcl)
+synth_gated_command = env SYNTH_GATE_CELL=$(GATE_CELL) SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) \
+	SYNTH_GATE_MAX_BITS=$(GATE_MAX_BITS) $(subst tools/synth.tcl,tools/synth_gated.tcl,$(synth_command))
+
 layout_command = $(LAYOUT) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 picture_command = QT_QPA_PLATFORM=offscreen openroad -gui -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }

@@ -40,3 +40,15 @@ scan-netlist:
 	  > $(SIM_BUILD)/scan/sim.log 2>&1; status=$$?; \
 	  grep '^scan' $(SIM_BUILD)/scan/sim.log; \
 	  [ $$status = 0 ] || { echo "scan: FAIL, see $(SIM_BUILD)/scan/sim.log"; exit 1; }
+
+# frame times of the workload run of the bench, from a probe bound into the design (tests/power/frame_probe.sv)
+FRAME_RTL ?= $(XPROP_RTL)
+FRAME_TB ?= tb/dereverb_tb_pkg.sv tb/dereverb_tb.sv
+.PHONY: frame-times
+frame-times:
+	@mkdir -p $(SIM_BUILD)/frames
+	@$(simulate) --top dereverb_tb $(FRAME_RTL) $(FRAME_TB) tests/power/frame_probe.sv $(GATE_MODELS) \
+	  +test=workload +period_ns=7.8125 > $(SIM_BUILD)/frames/sim.log 2>&1 \
+	  || { tail -5 $(SIM_BUILD)/frames/sim.log; echo "frame times: FAIL, see $(SIM_BUILD)/frames/sim.log"; exit 1; }
+	@grep -q '^BENCH PASS' $(SIM_BUILD)/frames/sim.log || { echo "frame times: FAIL, the bench did not pass"; exit 1; }
+	@grep '^FRAME_PROBE' $(SIM_BUILD)/frames/sim.log | tee $(SIM_BUILD)/frames/times.txt
