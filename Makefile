@@ -32,8 +32,13 @@ include tools/flow.mk
 include tools/sim.mk
 
 # A stage runs when the hash of its inputs and command differs from its stamp, whatever the file dates say.
+# Several makes may look at one stage at once (the own checks of make signoff), so each writes the command under
+# a name of its own and renames it over the old one only where it differs: no make reads a half-written command.
+MAKE_ID := $(shell echo $$PPID)
 define stage
-	$(shell mkdir -p $(dir $@))$(file >$@.command,$(2))
+	$(shell mkdir -p $(dir $@))$(file >$@.command.$(MAKE_ID),$(2))
+	@if cmp -s $@.command.$(MAKE_ID) $@.command; then rm -f $@.command.$(MAKE_ID); \
+	  else mv -f $@.command.$(MAKE_ID) $@.command; fi
 	@hash=$$(cat $(1) $@.command | sha256sum | cut -d' ' -f1); \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
 	  echo "$(notdir $(basename $@)): inputs unchanged"; \
@@ -121,6 +126,9 @@ CHECKED_RTL ?= $(RTL)
 CHECKED_ROUTE ?= $(FLOW)/route/reports/route.txt
 CHECKED_SCAN ?= $(FLOW)/place/place.log
 CHECKED_FLOORPLAN ?= $(FLOW)/place/$(TOP).def
+CHECKED_PLACE ?= $(FLOW)/place
+CHECKED_CTS ?= $(FLOW)/cts
+CHECKED_GEOMETRY ?= $(FLOW)/floorplan
 
 # the last netlist of the flow, after routing and the ECO, against the synthesized netlist and the RTL
 EQUIVALENCE_NETLIST = $(CHECKED)/finish/$(TOP).v
@@ -131,8 +139,8 @@ $(CHECKED)/equivalence.stamp: $(CHECKED)/finish.stamp FORCE
 # every netlist and layout of the flow against the approved cell list
 check-cells: $(CHECKED)/finish.stamp
 	python3 scripts/approved_report.py $(CHECKED_SYNTH)/$(TOP).v
-	python3 scripts/approved_report.py $(FLOW)/place/$(TOP).def
-	python3 scripts/approved_report.py $(FLOW)/cts/$(TOP).def
+	python3 scripts/approved_report.py $(CHECKED_PLACE)/$(TOP).def
+	python3 scripts/approved_report.py $(CHECKED_CTS)/$(TOP).def
 	python3 scripts/approved_report.py $(CHECKED)/finish/$(TOP).def
 
 # scan shift and the four-state reset check on the last netlist of the flow
@@ -153,8 +161,8 @@ check-antenna: $(CHECKED)/gds.stamp
 	python3 scripts/check_antenna.py --gds $(CHECKED)/gds/$(TOP).gds --top $(TOP) --work $(CHECKED)/antenna
 
 check-floorplan: $(FLOW)/place.stamp $(CHECKED)/finish.stamp
-	python3 scripts/check_floorplan.py --def $(CHECKED_FLOORPLAN) --geometry $(FLOW)/floorplan/geometry.json \
-	  --settings flow/settings.tcl --synchronizers $(FLOW)/place/synchronizers.tcl \
+	python3 scripts/check_floorplan.py --def $(CHECKED_FLOORPLAN) --geometry $(CHECKED_GEOMETRY)/geometry.json \
+	  --settings flow/settings.tcl --synchronizers $(CHECKED_PLACE)/synchronizers.tcl \
 	  --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF)
 
 LANES_TRIAL := 2 3 4
@@ -172,6 +180,7 @@ lanes-one:
 include flow/backend.mk
 include flow/check_views.mk
 include flow/hold_irq.mk
+include flow/lp.mk
 
 # the grid's currents from the sign-off IR run against the LEF's DC limits
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
@@ -190,27 +199,34 @@ check-margin: $(CHECKED)/finish.stamp
 	  MARGIN_PERCENT=$(MARGIN_PERCENT) MARGIN_REPORT=$(CHECKED)/margin/electrical.txt FINISHED=$(CHECKED)/finish/$(TOP) \
 	  $(call backend_command,flow/electrical_margin.tcl,$(CHECKED)/margin/margin.log)
 
-# The whole sign-off from a clean checkout: 1.0 and the 1.1 ECO are built, the sign-off command runs on each in
-# turn, and the own checks of both layouts run beside it. The checks that read sign-off's extraction follow its run.
+# The whole sign-off from a clean checkout: 1.0, the 1.1 ECO and the 1.2 layout are built, the sign-off command
+# runs on each in turn, and the own checks of the three layouts queue for the other parallel slots. The checks
+# that read sign-off's extraction follow its run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL := 3
 OWN_CHECKS := check-floorplan check-layout check-cells check-scan check-xprop check-antenna equivalence check-views
-.PHONY: signoff signoff-runs own-checks own-checks-hold
+.PHONY: signoff signoff-runs own-checks own-checks-hold own-checks-lp
 
-signoff: $(FLOW)/gds.stamp $(FLOW)/views.stamp $(HOLD)/gds.stamp $(HOLD)/views.stamp $(HOLD)/synth.stamp
-	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs own-checks own-checks-hold
+signoff: $(FLOW)/gds.stamp $(FLOW)/views.stamp $(HOLD)/gds.stamp $(HOLD)/views.stamp $(HOLD)/synth.stamp \
+	$(LP)/gds.stamp $(LP)/views.stamp
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs own-checks own-checks-hold own-checks-lp
 
 signoff-runs:
 	signoff run signoff/dereverb.toml -j 8 --out $(BUILD)/signoff/dereverb $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-grid check-margin
 	signoff run signoff/dereverb-eco.toml -j 8 --out $(BUILD)/signoff/dereverb-eco $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-grid check-margin $(HOLD_CHECKED)
+	signoff run signoff/dereverb-lp.toml -j 8 --out $(BUILD)/signoff/dereverb-lp $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-grid check-margin $(LP_CHECKED)
 
 own-checks:
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
 own-checks-hold:
 	$(MAKE) --no-print-directory $(OWN_CHECKS) $(HOLD_CHECKED)
+
+own-checks-lp:
+	$(MAKE) --no-print-directory $(OWN_CHECKS) lp-sce-off $(LP_CHECKED)
 
 clean:
 	rm -rf $(FLOW) $(APPROVED)

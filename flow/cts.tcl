@@ -304,8 +304,14 @@ set clock_only_cells {sg13g2_buf_16 sg13g2_inv_16}
 set clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 unset_dont_use $clock_only_cells
 estimate_parasitics -placement
+# Release 1.2 drives the sink clusters with one buffer size for power (CTS_SINK_BUFFER, flow/lp.mk); 1.0 leaves
+# the choice to the tree builder.
+set sink_buffer_option {}
+if {[info exists ::env(CTS_SINK_BUFFER)] && $::env(CTS_SINK_BUFFER) ne ""} {
+  set sink_buffer_option [list -sink_clustering_buffer $::env(CTS_SINK_BUFFER)]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
-  -max_skew 0.15 -max_sink_slew 0.25 -apply_ndr none
+  -max_skew 0.15 -max_sink_slew 0.25 -apply_ndr none {*}$sink_buffer_option
 set_dont_use $dont_use_cells
 
 # memory clocks ahead of their read registers

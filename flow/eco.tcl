@@ -45,8 +45,27 @@ proc report_ends {file} {
 set eco_setup_margin 0.3
 set eco_load_margin $slew_margin
 
+# Release 1.2 times each round as sign-off does instead (ECO_RC_FACTORS in flow/lp.mk): late paths on the
+# extraction with the capacitance times the slow factor, early paths times the fast one. On its first layout a
+# path of weak cells on long nets read 0.66 ns here and missed by 0.06 ns at sign-off.
+set eco_rc_factors [expr {[info exists ::env(ECO_RC_FACTORS)] ? $::env(ECO_RC_FACTORS) : ""}]
+proc time_extracted {} {
+  global rules reports eco_rc_factors
+  extract_parasitics -for_timing -ext_model_file $rules
+  if {$eco_rc_factors eq ""} {
+    return
+  }
+  lassign $eco_rc_factors late early
+  write_spef $reports/eco.spef
+  exec python3 flow/spef_scale.py $reports/eco.spef $late $reports/eco_late.spef
+  exec python3 flow/spef_scale.py $reports/eco.spef $early $reports/eco_early.spef
+  read_spef -max $reports/eco_late.spef
+  read_spef -min $reports/eco_early.spef
+  file delete $reports/eco.spef $reports/eco_late.spef $reports/eco_early.spef
+}
+
 proc eco_round {round} {
-  global block reports rules eco_setup_margin eco_load_margin
+  global block reports rules eco_setup_margin eco_load_margin eco_rc_factors
 
   array set before {}
   foreach inst [$block getInsts] {
@@ -107,12 +126,12 @@ proc eco_round {round} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
-  extract_parasitics -for_timing -ext_model_file $rules
+  time_extracted
   report_ends $reports/round_$round.txt
 }
 
 # timing on the extracted routes
-extract_parasitics -for_timing -ext_model_file $rules
+time_extracted
 report_ends $reports/before.txt
 
 # the second round takes what the first round's new wires brought

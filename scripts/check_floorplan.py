@@ -139,8 +139,15 @@ def main():
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in map(box_of, macro_names))
     outline = geometry["scan_area"] / (core_area - geometry["macro_area"])
     target = float(settings["core_utilization"])
-    report.check("outline utilization", abs(outline - target) < 0.01,
-                 f"{outline:.3f} of the area beside the macros for the netlist with scan flip-flops (target {target})")
+    if "frozen_from" in geometry:
+        # a frozen outline was sized for an earlier netlist: that sizing holds, and this netlist has to fit it
+        filled = geometry["netlist_scan_area"] / (core_area - geometry["macro_area"])
+        report.check("outline utilization", abs(outline - target) < 0.01 and filled <= target + 0.01,
+                     f"outline frozen from {geometry['frozen_from']}, sized at {outline:.3f} for its netlist "
+                     f"(target {target}); this netlist with scan flip-flops fills {filled:.3f}")
+    else:
+        report.check("outline utilization", abs(outline - target) < 0.01,
+                     f"{outline:.3f} of the area beside the macros for the netlist with scan flip-flops (target {target})")
     width = core[2] - core[0]
     height = core[3] - core[1]
     aspect = float(settings["aspect_ratio"])
