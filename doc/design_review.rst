@@ -6,8 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. Findings R1 to R14 come from the
 review of the first plan and S1 to S4 from the review of the plan with those
 fixes in. Every fix below is part of the *Dereverberator specification*.
-Findings P1 and P2 came from the first layouts, and V1 to V3 from the review of
-release 1.0.
+Findings P1 and P2 came from the first layouts, V1 to V3 from the review of
+release 1.0, and L1 to L5 from the review of the release 1.2 plan (power
+recovery by clock gating in the frozen 1.1 outline).
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +254,69 @@ release 1.0.
      - None. The 1.1 ECO was judged against them.
      - Record *HOLD interrupt ECO*: none within 100 um of the change and
        none on its nets.
+   * - L1
+     - Review of the release 1.2 plan. The floorplan sizes the core from the
+       netlist's cell area at 66% and places pins from the die that follows.
+       The gated netlist has another area, so a rerun gives another die: the
+       frozen outline, pins and pin order fail, and a larger die also fails
+       ``die_area_um2``, which has 74 um2 to spare.
+     - serious
+     - The 1.2 floorplan reads die, core, rows, pins and memory places from
+       the 1.1 final DEF (``flow/frozen_geometry.py``, which fails where they
+       differ from the plan that sized the outline); the area formula is not
+       run, and the grid script is that of 1.0 and 1.1.
+     - The ``frozen`` check of ``signoff/dereverb-lp.toml`` (pins, pin order
+       and outline against the 1.1 final DEF) and the outline goals, in the
+       runs of record *Power recovery*; ``make lp-check-check-floorplan``.
+   * - L2
+     - Review of the release 1.2 plan. CI built only the 1.2 synthesis, so a
+       landing that breaks the gated tree, a gate's enable timing or the SCE
+       wiring stays green until a sign-off run of hours.
+     - serious
+     - CI builds 1.2 through detailed routing, runs the sign-off command with
+       ``--early`` on its placed DEF and with ``--only lock,design,bench``,
+       and the scan, approved-cell and equivalence checks on its final
+       netlist.
+     - ``.ci/run``; its time in record *Power recovery*.
+   * - L3
+     - Review of the release 1.2 plan. A release run allows nothing open,
+       yet a listed power miss or a pre-approved ``tool:`` row for the
+       equivalence checks could stand; such a row could hide a gate whose
+       enable misses a load or reset term.
+     - serious
+     - No pre-approved row: a failure of ``equiv`` or ``rtl`` is a design
+       fault until a small case shows a fault of the command. While any
+       ``dereverb-lp`` row stands, 1.2 is not signed off and the README says
+       so.
+     - ``equiv`` and ``rtl`` of ``signoff/dereverb-lp.toml`` in the runs of
+       record *Power recovery*; ``signoff/pending``.
+   * - L4
+     - Review of the release 1.2 plan. Synthesis times gating checks with
+       ideal clocks, while a gate sees the clock a buffer level before its
+       bank, so an enable that meets at synthesis can fail after the clock
+       tree; gating the memory interface or port registers moves their
+       planned clock timing.
+     - serious
+     - Synthesis estimates the tree behind each gate and times each enable
+       against the earlier clock at the gate; the gated memory-interface and
+       port registers are kept gated only where the sign-off reports show
+       that their plan still holds.
+     - Clock gating setup and hold in the ``slack`` check at every corner,
+       port skew in the ``clocks`` check, and the gating checks of
+       ``make lp-clock-report``, in record *Power recovery* (before-and-after
+       timing table).
+   * - L5
+     - Review of the release 1.2 plan. A recorded and a release sign-off of
+       three configurations, with the kit's extra DRC rules on 1.2, take about
+       seven hours, and a fourth set of own checks beside a sign-off run risks
+       the machine's memory.
+     - serious
+     - 1.2 is recorded alone (``signoff run signoff/dereverb-lp.toml
+       --record``), keeping the rows of 1.0 and 1.1; the extra rules run once
+       outside the release run; the own checks queue behind the three
+       parallel slots of ``make signoff``; one release run, started early in
+       a session, with its duration recorded.
+     - The release record in ``runs/`` with its duration (not yet made).
+       Record *Power recovery*: the extra rules, started beside the recorded
+       run, took the machine to 45 of 47 GB and were stopped, which bears
+       the finding out.

@@ -2,6 +2,78 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 is the function of 1.1 implemented again for power: the same RTL
+(1.1's patched copy), ports, registers and ``ID`` (0xDE7B0202), in the same
+die, core, rows, pins, pin order, memory places and grid as 1.1, so that it
+replaces 1.1 in the chip as it stands. Synthesis turns the enables of 7,446
+flip-flops into 938 integrated clock gates (``sg13g2_slgcp_1``, test enable on
+``scan_en``), the layout is placed and routed anew in the frozen outline, and
+the clock tree is built through the gates with drive-2 buffers at its sink
+clusters (record *Power recovery*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - power on the workload run, typical corner
+     - 27.27 mW against at most 28.0 (1.1: 42.20); 22.997 mW over frames 4 to 7 at the real hop, 11.50 uJ a frame
+   * - layout
+     - ``make lp-finish``: the gated netlist placed and routed in the outline
+       read from the 1.1 final DEF (``build/lp``)
+   * - sign-off configuration
+     - ``signoff/dereverb-lp.toml``, which includes the locked
+       ``signoff/dereverb-lp.limits.toml`` (the limits of 1.0 and
+       ``power_mw`` at most 28.0), beside those of 1.0 and 1.1
+   * - hand-off views
+     - ``make lp-views``: the views of 1.0's list for the 1.2 layout, in
+       ``build/lp/views``
+   * - release commit
+     - none yet: the release run of all three configurations has not been
+       made (below)
+
+Sign-off of 1.2
+---------------
+
+``signoff run signoff/dereverb-lp.toml --record`` at commit ``e1b9822`` gave
+``SIGNOFF PASS dereverb-lp: 30 passed``, with ``power_mw`` 27.273, setup
+slack +0.353 ns (func, slow; 1.1: +0.501) and hold slack +0.142 ns (fast;
+1.1: +0.104), the ``frozen`` check passing on the pins, pin order and outline
+of the 1.1 final DEF, and ``equiv`` and ``rtl`` proving the clock gates as
+enables. Every own check of the 1.2 layout passed, and the shift test failed
+as it must with one gate's test enable off ``scan_en`` (record *Power
+recovery*). The rows of 1.0 and 1.1 in ``runs/signoff.csv`` are unchanged.
+
+Changes seen at integration
+---------------------------
+
+* The ``fabric_clk`` insertion delay nearly doubles (0.72 to 0.82 ns at the
+  slow corner, against 0.38 to 0.42 ns), since its tree now runs through 28
+  clock gates; ``core_clk``'s falls a little (*Integration notes*, section
+  Release 1.2).
+* The Liberty models, SPEF, SDC, LEF and GDS are written anew from the 1.2
+  layout. The LEF's pins and outline are those of 1.1.
+
+Open in 1.2
+-----------
+
+* The release run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+  checkout, which builds and signs off all three configurations, has not been
+  made. Until it passes, 1.2 is not released and 1.1 stays the current
+  release.
+* The kit's extra DRC rules on the 1.2 layout
+  (``signoff/dereverb-lp-extra.toml``) have not run to their end.
+* The routing margin: 117 gcell edges over the adjusted capacity in the final
+  global route, all with free tracks (222 in 1.0 and 1.1).
+* The setup margin at the slow corner is 0.148 ns below 1.1's; the drive-2
+  sink clusters, which save 0.9 mW, take about 0.04 ns of it.
+* Registers that load on every clock without an enable are listed with their
+  estimated saving (about 2.2 mW) as candidates for a later RTL revision.
+
 Release 1.1
 ===========
 

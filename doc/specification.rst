@@ -815,3 +815,32 @@ the pins, the floorplan and the place of every 1.0 cell are those of 1.0.
 
 The two flip-flops join scan chain 15, the ``fabric_clk`` chain, which grows
 from 301 to 303 flip-flops.
+
+Release 1.2
+===========
+
+Release 1.2 is the function of 1.1 implemented again for power, as a
+drop-in replacement of 1.1: the same RTL (the patched copy of 1.1), ports,
+registers, ``ID`` 0xDE7B0202, die, core, rows, pins and pin order, memory
+places and power grid. Only the netlist and the layout change.
+
+* Clock gates. Synthesis turns the enable of every bank of at least 8
+  registers into an integrated clock gate ``sg13g2_slgcp_1`` in place of its
+  multiplexer: 938 gates over 7,446 flip-flops (5,696 of them the vector
+  registers), 910 on ``core_clk`` or behind the coarse band gate and 28 on
+  ``fabric_clk``. The coarse gate of ``band_clk`` stays, and gates behind it
+  gate within it. Each gate's test enable is on ``scan_en``, so every gate is
+  open in shift and the chains are those of 1.0 in length and order of
+  domains.
+* Clock tree. The tree is built through the gates: each gate is a sink of
+  the ungated tree, and its bank has a tree of its own behind it. The sink
+  clusters are driven by drive-2 buffers.
+* Timing exceptions. Layout and sign-off use the constraints of 1.0 and 1.1
+  unchanged. Synthesis reads its own copy, in which the crossings are
+  asynchronous clock groups and the reset ports plain inputs, because the
+  synthesis gives no gate to a register that an exception reaches.
+
+The registers that still load on every clock without an enable of their own
+(the lanes' pipelines, the sequencer's pipe and flags, the crossbar's write
+data) are listed with the saving that an enable would bring as candidates for
+a later RTL revision (record *Power recovery*); 1.2 changes no RTL.

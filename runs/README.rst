@@ -210,6 +210,33 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - n/a
      - 0 (main 590 rules)
      - 4.99 mm2 die, 29 cells added
+   * - lp-1 (1.2, gates at synthesis)
+     - *Power recovery*
+     - sign-off, power and slack only
+     - +0.395
+     - 0
+     - +0.118
+     - 139 edges over adjusted capacity
+     - not run
+     - 28.144 mW
+   * - lp-2 (drive-2 sink clusters)
+     - *Power recovery*
+     - sign-off
+     - -0.062
+     - -0.062
+     - +0.132
+     - 117 edges over adjusted capacity
+     - 0 (main 590 rules)
+     - 27.238 mW
+   * - lp-3 (ECO on sign-off's factors)
+     - *Power recovery*
+     - sign-off, recorded
+     - +0.353
+     - 0
+     - +0.142
+     - 117 edges over adjusted capacity, all with free tracks
+     - 0 (main 590 rules)
+     - 27.273 mW
 
 The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
 the stacks-2 layouts in the outline computed from it (core 2,603.5 x
@@ -230,3 +257,10 @@ layout and the recorded sign-off run of both configurations at commit
 ``e65592a``. Its overflow entry reads the 222 markers of the 1.0 global route
 against the region of the change. The record *Release 1.1 sign-off* holds
 the release run of both configurations at the release commit ``f45fd9c``.
+
+The record *Power recovery* holds release 1.2: the 1.1 function with clock
+gates, laid out anew in the frozen 1.1 outline, and its recorded sign-off run
+of ``signoff/dereverb-lp.toml``. Its last column is ``power_mw`` on the
+workload run, and its overflow is that of ``flow/congestion_map.py`` on the
+final global route, as for closure-5. lp-2 and lp-3 share the same global
+route; the ECO stage alone differs.

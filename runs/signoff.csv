@@ -37,3 +37,22 @@ dereverb-eco,setup_slack_ns,0.501323
 dereverb-eco,synth_cells,122645
 dereverb-eco,timed_endpoints,69017
 dereverb-eco,wire_length_um,8.65764e+06
+dereverb-lp,band_lane_cycles,474
+dereverb-lp,bench_band_cycles,237
+dereverb-lp,bench_frame_cycles,8521
+dereverb-lp,bench_lanes,2
+dereverb-lp,cell_area_um2,2.11441e+06
+dereverb-lp,core_area_um2,4.81961e+06
+dereverb-lp,die_area_um2,4.99213e+06
+dereverb-lp,die_aspect,1.41445
+dereverb-lp,excepted_endpoints,453
+dereverb-lp,exceptions,17
+dereverb-lp,frame_lane_cycles,17042
+dereverb-lp,hold_slack_ns,0.141529
+dereverb-lp,max_delays_ns,28.6458
+dereverb-lp,period_ns,7.8125
+dereverb-lp,power_mw,27.273
+dereverb-lp,setup_slack_ns,0.352748
+dereverb-lp,synth_cells,105704
+dereverb-lp,timed_endpoints,70811
+dereverb-lp,wire_length_um,8.53223e+06
