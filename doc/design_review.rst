@@ -277,7 +277,8 @@ recovery by clock gating in the frozen 1.1 outline).
        ``--early`` on its placed DEF and with ``--only lock,design,bench``,
        and the scan, approved-cell and equivalence checks on its final
        netlist.
-     - ``.ci/run``; its time in record *Power recovery*.
+     - ``.ci/run``: 36 minutes on a clean clone at ``e1b9822``, against
+       45 (record *Power recovery*, section CI).
    * - L3
      - Review of the release 1.2 plan. A release run allows nothing open,
        yet a listed power miss or a pre-approved ``tool:`` row for the

@@ -744,6 +744,19 @@ final DEF, and ``equiv`` and ``rtl`` passed with the gates proved as
 enables. Sign-off of the three configurations in one release run
 (``make signoff SIGNOFF_FLAGS=--release``) has not been made yet.
 
+CI
+==
+
+``.ci/run`` now builds 1.2 through detailed routing beside the 1.0 and 1.1
+layouts, runs the sign-off command with ``--early`` on the placed 1.2 DEF
+(3 passed) and with ``--only lock,design,bench`` (2 passed, lock not
+applicable in the clone), the scan, approved-cell and equivalence checks on
+the final 1.2 netlist, and ``make lp-sce-off``; the function checks of 1.0
+(bench, coverage, mutants) run beside the layout builds. On a clean clone at
+commit ``e1b9822`` with an empty ``HOME`` it ended with ``ci: done`` after
+2,172 s (36 minutes, against an aim of 45), and the 1.2 DEF it built was the
+same by content as the one of the recorded run.
+
 Not run
 =======
 
