@@ -66,7 +66,9 @@ Open in 1.2
   made. Until it passes, 1.2 is not released and 1.1 stays the current
   release.
 * The kit's extra DRC rules on the 1.2 layout
-  (``signoff/dereverb-lp-extra.toml``) have not run to their end.
+  (``signoff/dereverb-lp-extra.toml``) have not run to their end: five of its
+  six extra rule files gave 0 markers, and the sixth and the main decks had
+  not ended when the session closed.
 * The routing margin: 117 gcell edges over the adjusted capacity in the final
   global route, all with free tracks (222 in 1.0 and 1.1).
 * The setup margin at the slow corner is 0.148 ns below 1.1's; the drive-2

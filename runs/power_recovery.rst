@@ -755,15 +755,22 @@ the final 1.2 netlist, and ``make lp-sce-off``; the function checks of 1.0
 (bench, coverage, mutants) run beside the layout builds. On a clean clone at
 commit ``e1b9822`` with an empty ``HOME`` it ended with ``ci: done`` after
 2,172 s (36 minutes, against an aim of 45), and the 1.2 DEF it built was the
-same by content as the one of the recorded run.
+same by content as the one of the recorded run. At commit ``9ea4380``, with
+the record in, it passed again in 2,376 s (40 minutes, beside the extra DRC
+run below).
 
 Not run
 =======
 
 * The kit's extra DRC rules on the 1.2 layout
-  (``signoff/dereverb-lp-extra.toml``): started beside the recorded run, it
-  was stopped when the machine's memory ran short (45 of 47 GB in use), and it
-  has not run to its end.
+  (``signoff/dereverb-lp-extra.toml``) have not run to their end. Started
+  beside the recorded run, the run was stopped when the machine's memory ran
+  short (45 of 47 GB in use). Started again alone (``--only drc -j 3``), five
+  of its six extra rule files ended with 0 markers each (``extra1`` to
+  ``extra5``, 805 to 2,557 s each), and ``extra0`` and the main decks were
+  still running after 82 minutes when this record was written, so the
+  ``drc`` check of that configuration has no verdict. The main decks passed
+  in the recorded run.
 * No power weight at synthesis, no sizing down for power and no other
   means: the target was met by the gates and the tree.
 
