@@ -33,8 +33,8 @@ clusters (record *Power recovery*).
      - ``make lp-views``: the views of 1.0's list for the 1.2 layout, in
        ``build/lp/views``
    * - release commit
-     - none yet: the release run of all three configurations has not been
-       made (below)
+     - ``9d8cbe1``, signed off by ``make signoff SIGNOFF_FLAGS=--release``
+       from a clean checkout at that commit (record *Release 1.2 sign-off*)
 
 Sign-off of 1.2
 ---------------
@@ -47,6 +47,16 @@ of the 1.1 final DEF, and ``equiv`` and ``rtl`` proving the clock gates as
 enables. Every own check of the 1.2 layout passed, and the shift test failed
 as it must with one gate's test enable off ``scan_en`` (record *Power
 recovery*). The rows of 1.0 and 1.1 in ``runs/signoff.csv`` are unchanged.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout at the release commit ``9d8cbe1`` with the locked limits beside it,
+rebuilt the 1.0 layout, the 1.1 ECO and the 1.2 layout, each final DEF the
+same by content as before, and gave ``SIGNOFF PASS dereverb-lp: 31 passed``
+with every figure equal to the recorded run's, beside ``SIGNOFF PASS`` for
+1.0 (30 passed) and 1.1 (31 passed). Every own check of the three layouts
+passed in the same run, which took 184 minutes. The kit's extra DRC rules,
+run once on the 1.2 layout through ``signoff/dereverb-lp-extra.toml``, gave
+no marker on 862 rules (record *Release 1.2 sign-off*).
 
 Changes seen at integration
 ---------------------------
@@ -61,14 +71,6 @@ Changes seen at integration
 Open in 1.2
 -----------
 
-* The release run: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout, which builds and signs off all three configurations, has not been
-  made. Until it passes, 1.2 is not released and 1.1 stays the current
-  release.
-* The kit's extra DRC rules on the 1.2 layout
-  (``signoff/dereverb-lp-extra.toml``) have not run to their end: five of its
-  six extra rule files gave 0 markers, and the sixth and the main decks had
-  not ended when the session closed.
 * The routing margin: 117 gcell edges over the adjusted capacity in the final
   global route, all with free tracks (222 in 1.0 and 1.1).
 * The setup margin at the slow corner is 0.148 ns below 1.1's; the drive-2

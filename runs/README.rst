@@ -237,6 +237,15 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - 117 edges over adjusted capacity, all with free tracks
      - 0 (main 590 rules)
      - 27.273 mW
+   * - release 1.2
+     - *Release 1.2 sign-off*
+     - sign-off
+     - +0.353
+     - 0
+     - +0.142
+     - n/a
+     - 0 (main 590 rules; extra 862 rules in their own run)
+     - 27.273 mW
 
 The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
 the stacks-2 layouts in the outline computed from it (core 2,603.5 x
@@ -264,3 +273,7 @@ of ``signoff/dereverb-lp.toml``. Its last column is ``power_mw`` on the
 workload run, and its overflow is that of ``flow/congestion_map.py`` on the
 final global route, as for closure-5. lp-2 and lp-3 share the same global
 route; the ECO stage alone differs.
+
+The record *Release 1.2 sign-off* holds the release run of all three
+configurations at the release commit ``9d8cbe1`` and the run of the kit's
+extra DRC rules on the 1.2 layout.

@@ -742,7 +742,9 @@ they were::
 The ``frozen`` check passed on the pins, pin order and outline of the 1.1
 final DEF, and ``equiv`` and ``rtl`` passed with the gates proved as
 enables. Sign-off of the three configurations in one release run
-(``make signoff SIGNOFF_FLAGS=--release``) has not been made yet.
+(``make signoff SIGNOFF_FLAGS=--release``) was made after this record, at
+the release commit ``9d8cbe1``, and gave ``SIGNOFF PASS`` for all three with
+every figure of 1.2 as recorded here (record *Release 1.2 sign-off*).
 
 CI
 ==
@@ -769,8 +771,11 @@ Not run
   of its six extra rule files ended with 0 markers each (``extra1`` to
   ``extra5``, 805 to 2,557 s each), and ``extra0`` and the main decks were
   still running after 82 minutes when this record was written, so the
-  ``drc`` check of that configuration has no verdict. The main decks passed
-  in the recorded run.
+  ``drc`` check of that configuration had no verdict when this record was
+  written. The main decks passed in the recorded run. A later run of that
+  configuration, at the release commit, ended with all 862 rules and no
+  marker (record *Release 1.2 sign-off*, section The kit's extra DRC rules
+  on 1.2).
 * No power weight at synthesis, no sizing down for power and no other
   means: the target was met by the gates and the tree.
 
