@@ -28,6 +28,7 @@ run fp_units make -C tests/unit/fp
 run core make -C tests/unit/core all
 run periphery tests/unit/periph/run.sh
 run layout_check tests/unit/checks/run.sh
+run synth_gating_sdc tests/sdc/run.sh
 run fetch_par_proof tests/proofs/fetch_par.sh survivor
 run fetch_par_catches_inverted sh -c 'tests/proofs/fetch_par.sh inverted | grep -q "FAILED, counterexample"'
 
