@@ -10,9 +10,10 @@ Release 1.2 is the function of 1.1 implemented again for power: the same RTL
 die, core, rows, pins, pin order, memory places and grid as 1.1, so that it
 replaces 1.1 in the chip as it stands. Synthesis turns the enables of 7,446
 flip-flops into 938 integrated clock gates (``sg13g2_slgcp_1``, test enable on
-``scan_en``), the layout is placed and routed anew in the frozen outline, and
+``scan_en``), the layout is placed and routed anew in the frozen outline,
 the clock tree is built through the gates with drive-2 buffers at its sink
-clusters (record *Power recovery*).
+clusters, and the ECO stage times its rounds with the sign-off's capacitance
+factors (record *Power recovery*). Release 1.2 is the current release.
 
 .. list-table::
    :header-rows: 1
@@ -49,14 +50,18 @@ as it must with one gate's test enable off ``scan_en`` (record *Power
 recovery*). The rows of 1.0 and 1.1 in ``runs/signoff.csv`` are unchanged.
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout at the release commit ``9d8cbe1`` with the locked limits beside it,
-rebuilt the 1.0 layout, the 1.1 ECO and the 1.2 layout, each final DEF the
-same by content as before, and gave ``SIGNOFF PASS dereverb-lp: 31 passed``
-with every figure equal to the recorded run's, beside ``SIGNOFF PASS`` for
-1.0 (30 passed) and 1.1 (31 passed). Every own check of the three layouts
-passed in the same run, which took 184 minutes. The kit's extra DRC rules,
-run once on the 1.2 layout through ``signoff/dereverb-lp-extra.toml``, gave
-no marker on 862 rules (record *Release 1.2 sign-off*).
+checkout at the release commit ``9d8cbe1`` with an empty ``HOME`` and the
+locked limits beside it, rebuilt the 1.0 layout, the 1.1 ECO and the 1.2
+layout, each final DEF the same by content as before, and gave ``SIGNOFF PASS
+dereverb-lp: 31 passed`` with every figure equal to the recorded run's, beside
+``SIGNOFF PASS`` for 1.0 (30 passed) and 1.1 (31 passed). Every own check of
+the three layouts passed in the same run, and ``make`` ended with status 0
+after 184 minutes. The kit's extra DRC rules, run once on the 1.2 layout
+through ``signoff/dereverb-lp-extra.toml`` in about two hours, gave no marker
+on 862 rules (record *Release 1.2 sign-off*).
+
+Closed in 1.2 are the power target and the kit's extra DRC rules on the 1.2
+layout.
 
 Changes seen at integration
 ---------------------------
@@ -96,7 +101,9 @@ place of every 1.0 cell are those of 1.0. The LEF abstract differs from
 1.0's only in the antenna areas of two AHB input pins, whose nets were
 rerouted, and the Liberty models, SPEF and SDC are written anew from the ECO
 layout. The RTL and testbench of 1.0 stay in ``rtl/`` and ``tb/``, and
-1.1 applies ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy.
+1.1 applies ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy. ``make`` and
+``signoff/dereverb.toml`` therefore still build and sign off the 1.0 layout of
+release ``abc87f9``.
 
 .. list-table::
    :header-rows: 1
@@ -120,27 +127,36 @@ Sign-off of 1.1
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at commit
 ``e65592a`` gave ``SIGNOFF PASS dereverb: 29 passed`` for 1.0 and
-``SIGNOFF PASS dereverb-eco: 30 passed`` for 1.1, and the own checks of both
-layouts passed (record *HOLD interrupt ECO*). ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout at the release commit
-``f45fd9c`` gave ``SIGNOFF PASS dereverb: 30 passed`` and ``SIGNOFF PASS
-dereverb-eco: 31 passed``, with every figure of both configurations equal to
-the recorded run's and the same worst slack in every mode and corner as at
-release 1.0 (func slow setup +0.501 ns, fast hold +0.104 ns), and every own
-check of both layouts passed (record *Release 1.1 sign-off*).
+``SIGNOFF PASS dereverb-eco: 30 passed`` for 1.1, with the ECO's goals met
+(0 cells moved, 29 of at most 29 cells added, 91 of at most 110 nets
+rerouted), and wrote the row sets of both configurations in
+``runs/signoff.csv``. The own checks of both layouts passed, those of the ECO
+after a fix of the make include (record *HOLD interrupt ECO*, section
+Recorded run).
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout at the release
+commit ``f45fd9c``, with an empty ``HOME`` and the locked limits beside it,
+gave ``SIGNOFF PASS dereverb: 30 passed`` and ``SIGNOFF PASS dereverb-eco: 31
+passed``, with every figure of both configurations equal to the recorded
+run's, and every own check of both layouts passed. ``make`` ended with status
+0 after 111 minutes (record *Release 1.1 sign-off*). The rebuilt DEFs are the
+same by content as those of release 1.0 and of the recorded ECO. The worst
+slack of every mode and corner is that of release 1.0 (func slow setup
++0.501 ns, fast hold +0.104 ns), since the worst paths lie in the core
+domain.
 
 Closed in 1.1
 -------------
 
 * The views carry, for each mode and corner, a standalone SDC written after
   the clock tree with the port delays resolved, and ``make check-views``
-  reads them with the sign-off helper absent. The copies of
-  ``constraints/*.sdc``, which sourced the helper by an absolute path, are no
+  reads them without the sign-off command's support script. The copies of
+  ``constraints/*.sdc``, which sourced that script by an absolute path, are no
   longer in the views.
 * The ``fetch_par`` mutant of 1.0 is proved equivalent: ``make
   prove-fetch-par`` (also run by ``make test``) proves by k-induction that
   the mutated register equals the original in every cycle where a unit reads
-  it, with 28 helper invariants proved beside the check, in 2 s; with the
+  it, with 28 auxiliary invariants proved beside the check, in 2 s; with the
   complement loaded the proof fails with a counterexample. The list of reads
   is taken from the RTL and is not itself proved (``tb/README.rst``, section
   Limits). The design is unchanged.
@@ -173,9 +189,11 @@ hard macro for IHP SG13G2.
      - ``abc87f9``
    * - RTL
      - frozen at commit ``2ebbe85``, ``LANES`` = 2
+   * - layout
+     - run closure-5 (record *Closure*)
    * - outline
      - die 2,657.28 x 1,878.66 um (4.99 mm2), core 2,596.80 x 1,855.98 um
-       from (30.24, 11.34) um
+       (1.40 to 1) from (30.24, 11.34) um
    * - memories
      - twelve ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in two stacks of six
    * - cells
@@ -192,20 +210,28 @@ hard macro for IHP SG13G2.
        corner the SPEF and the Liberty models of both modes, with the
        approved-cell report (*Integration notes*, section Hand-off views)
 
+The outline follows from the netlist of the frozen RTL, at a starting
+utilization of 66% of the cells with scan flip-flops beside the macros, and is
+fixed. A later change of the RTL needs a reason from a report, a review
+finding or a failing test, and is made as an ECO on the frozen design.
+
 Sign-off
 ========
 
+Release 1.0 is signed off against the limits set at the RTL freeze.
 ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout at the
 release commit. It rebuilt synthesis, layout, GDS and views, ran the sign-off
 command with the release bars, which compare the figures with those of the
-recorded run in ``runs/signoff.csv`` and allow no open item, and then every
-own check of the project. The record *Release sign-off* holds the verdict and
+recorded run in ``runs/signoff.csv`` (the ``--record`` run of record
+*Closure*, on the same layout) and allow no open item, and then every own
+check of the project. The record *Release sign-off* holds the verdict and
 the figures, and the record *Closure* the work that led to them. The
 verdict::
 
     SIGNOFF PASS dereverb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every one of the 21 recorded figures came out equal to the ``--record`` run's:
+Every check of both modes and all three corners passed, and every one of the
+21 recorded figures came out equal to the ``--record`` run's:
 setup slack +0.501 ns (func, slow), hold slack +0.104 ns (fast), 42.18 mW,
 122,422 cells at synthesis, die 4,992,126 um2. DRC on the kit's main decks
 (590 rules) and LVS (237,585 instances, 142,181 nets, 197 ports) are clean,
@@ -213,6 +239,10 @@ and the static IR drop is 0.079% on VDD and 0.060% on VSS. The own checks
 after it all passed: floorplan, layout, approved cells, scan, X-propagation,
 grid currents, electrical margin, strict antennas, equivalence with the RTL,
 and the views read back.
+
+The design is one level, so no flat timing across a hierarchy is needed. The
+SDC sets no limit on clock pin slew beyond the library's, which the sign-off
+command's electrical check holds, so no own script checks it.
 
 Closed since the first sign-off
 ===============================
@@ -229,7 +259,13 @@ Closed since the first sign-off
 * The views are extracted for each corner, and their read-back in a chip top
   agrees with flat timing within 6 ps at every interface.
 * The locked limits hold the ``fabric_rst_n`` budget and the frozen outline.
-* The kit's extra DRC rules were run on the final layout (record *Closure*).
+* The kit's extra DRC rules were run on the final layout and gave no marker
+  (record *Closure*). The sign-off configuration leaves them out, as a release
+  of a block over 10,000 cells does, and a second configuration,
+  ``signoff/dereverb-extra.toml``, runs the drc check with them on the same
+  layout in about an hour::
+
+      signoff run signoff/dereverb-extra.toml --only drc --out build/signoff/dereverb-extra
 
 Known limitations
 =================
@@ -248,7 +284,9 @@ Density and fill
 
 Memories
    The memories are the kit's black boxes in DRC and LVS. Their pins and the
-   metal around them are checked, their inside is not.
+   metal around them are checked, their inside is not. Their LEF views carry
+   no antenna areas, so nets that cross a memory edge are judged on the GDS by
+   ``make check-antenna`` as well as by the sign-off command's antenna check.
 
 Flow timing
    The flow's database holds via resistances a tenth of the technology
