@@ -163,7 +163,7 @@ check-antenna: $(CHECKED)/gds.stamp
 check-floorplan: $(FLOW)/place.stamp $(CHECKED)/finish.stamp
 	python3 scripts/check_floorplan.py --def $(CHECKED_FLOORPLAN) --geometry $(CHECKED_GEOMETRY)/geometry.json \
 	  --settings flow/settings.tcl --synchronizers $(CHECKED_PLACE)/synchronizers.tcl \
-	  --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF)
+	  --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF) $(if $(CHECKED_SPARES),--spares $(CHECKED_SPARES))
 
 LANES_TRIAL := 2 3 4
 lanes: $(FLOW)/libs.stamp
@@ -181,6 +181,7 @@ include flow/backend.mk
 include flow/check_views.mk
 include flow/hold_irq.mk
 include flow/lp.mk
+include flow/spare.mk
 
 # the grid's currents from the sign-off IR run against the LEF's DC limits
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
@@ -205,11 +206,12 @@ check-margin: $(CHECKED)/finish.stamp
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL := 3
 OWN_CHECKS := check-floorplan check-layout check-cells check-scan check-xprop check-antenna equivalence check-views
-.PHONY: signoff signoff-runs own-checks own-checks-hold own-checks-lp
+.PHONY: signoff signoff-runs own-checks own-checks-hold own-checks-lp own-checks-spare
 
 signoff: $(FLOW)/gds.stamp $(FLOW)/views.stamp $(HOLD)/gds.stamp $(HOLD)/views.stamp $(HOLD)/synth.stamp \
-	$(LP)/gds.stamp $(LP)/views.stamp
-	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs own-checks own-checks-hold own-checks-lp
+	$(LP)/gds.stamp $(LP)/views.stamp $(SP)/gds.stamp $(SP)/views.stamp
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs own-checks own-checks-hold own-checks-lp \
+	  own-checks-spare
 
 signoff-runs:
 	signoff run signoff/dereverb.toml -j 8 --out $(BUILD)/signoff/dereverb $(SIGNOFF_FLAGS)
@@ -218,6 +220,8 @@ signoff-runs:
 	$(MAKE) --no-print-directory check-grid check-margin $(HOLD_CHECKED)
 	signoff run signoff/dereverb-lp.toml -j 8 --out $(BUILD)/signoff/dereverb-lp $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-grid check-margin $(LP_CHECKED)
+	signoff run signoff/dereverb-spare.toml -j 8 --out $(BUILD)/signoff/dereverb-spare $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-grid check-margin $(SP_CHECKED)
 
 own-checks:
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
@@ -227,6 +231,9 @@ own-checks-hold:
 
 own-checks-lp:
 	$(MAKE) --no-print-directory $(OWN_CHECKS) lp-sce-off $(LP_CHECKED)
+
+own-checks-spare:
+	$(MAKE) --no-print-directory $(OWN_CHECKS) spare-sce-off spare-island-off check-spare-plan $(SP_CHECKED)
 
 clean:
 	rm -rf $(FLOW) $(APPROVED)

@@ -297,6 +297,14 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# spare clock gates off the tree
+if {[info exists ::env(SPARE_ISLANDS)]} {
+  source $::env(SPARE_ISLANDS)
+  source flow/spare_clock.tcl
+  set coarse_gate u_band_clock_gate.u_cell
+  set spare_taken [spare_gates_off $block $spare_islands]
+}
+
 # register trees
 # Liberty's fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most.
 # The drive-16 buffer is for the tree alone: it is freed here and barred again before repair.
@@ -313,6 +321,9 @@ if {[info exists ::env(CTS_SINK_BUFFER)] && $::env(CTS_SINK_BUFFER) ne ""} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
   -max_skew 0.15 -max_sink_slew 0.25 -apply_ndr none {*}$sink_buffer_option
 set_dont_use $dont_use_cells
+if {[info exists ::env(SPARE_ISLANDS)]} {
+  spare_gates_on $block $spare_taken $max_fanout $::env(REPORTS)/spare_clock.txt
+}
 
 # memory clocks ahead of their read registers
 # Clock to read data leaves about 0.3 ns of the slow-corner period, so each memory is clocked 0.4 ns ahead

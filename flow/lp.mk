@@ -117,15 +117,19 @@ lp-pictures: $(LP)/finish.stamp
 # The shift test seen to fail once on a bad input: the final netlist with one gate's test enable tied low in
 # place of scan_en. That gate's bank then holds its value through the shift and its chain reads back wrong.
 LP_SCE_GATE := clockgate$$_100
-lp-sce-off: $(LP)/finish.stamp
-	mkdir -p $(LP)/scan_gate_off
-	python3 tests/scan/sce_off.py $(LP)/finish/$(TOP).v '$(LP_SCE_GATE)' $(LP)/scan_gate_off/$(TOP).v
-	if python3 tests/scan/run_scan.py $(LP)/scan_gate_off/$(TOP).v --record $(LP)/place/place.log \
-	    --build $(LP)/scan_gate_off > $(LP)/scan_gate_off/scan.log 2>&1; then \
-	  cat $(LP)/scan_gate_off/scan.log; echo "scan gate off: FAIL, the shift test passed with $(LP_SCE_GATE) off scan_en"; exit 1; \
+define sce_off_recipe
+	mkdir -p $(1)/scan_gate_off
+	python3 tests/scan/sce_off.py $(1)/finish/$(TOP).v '$(LP_SCE_GATE)' $(1)/scan_gate_off/$(TOP).v
+	if python3 tests/scan/run_scan.py $(1)/scan_gate_off/$(TOP).v --record $(1)/place/place.log \
+	    --build $(1)/scan_gate_off > $(1)/scan_gate_off/scan.log 2>&1; then \
+	  cat $(1)/scan_gate_off/scan.log; echo "scan gate off: FAIL, the shift test passed with $(LP_SCE_GATE) off scan_en"; exit 1; \
 	fi
-	grep -i 'fail' $(LP)/scan_gate_off/scan.log | head -3
+	grep -i 'fail' $(1)/scan_gate_off/scan.log | head -3
 	@echo 'scan gate off: the shift test fails with $(LP_SCE_GATE) off scan_en, as it should'
+endef
+
+lp-sce-off: $(LP)/finish.stamp
+	$(call sce_off_recipe,$(LP))
 
 # frame times of the workload run on the 1.1 function, for the window of the power over frames 4 to 7
 lp-frame-times:

@@ -13,6 +13,12 @@ set_timing_derate -late $derate_late -cell_delay
 set_timing_derate -late $derate_late -net_delay
 set_dont_use $dont_use_cells
 
+# spare islands: sites held through global placement, cells made after stitching
+if {[info exists ::env(SPARE_ISLANDS)]} {
+  source $::env(SPARE_ISLANDS)
+  source flow/spare_reserve.tcl
+}
+
 # the placer's own buffering strung long chains on the reset tree, so it only weights nets here
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $place_density
 
@@ -32,6 +38,9 @@ foreach port {test_mode scan_en} {
     -net_name ${port}_buffered
 }
 source flow/scan_enable_tree.tcl
+if {[info exists ::env(SPARE_ISLANDS)]} {
+  source flow/spare_create.tcl
+}
 
 estimate_parasitics -placement
 repair_design

@@ -106,6 +106,140 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def check_spares(report, design, cells, geometry, settings, plan, driver, loads, chained, box_of):
+    units = design["units"]
+    components = design["components"]
+    islands = plan["islands"]
+    planned = plan["summary"]["islands"]
+    spare_names = spare_cells_of(plan)
+    output_net = {source: net for net, source in driver.items()}
+    near_islands = []
+    for name, component in components.items():
+        if name in spare_names or component[1] == "UNPLACED" or not component[0].startswith("sg13g2_"):
+            continue
+        x, y = component[2] / units, component[3] / units
+        if any(island["box"][0] - 20 <= x <= island["box"][2] and island["box"][1] - 4 <= y <= island["box"][3]
+               for island in islands):
+            near_islands.append(name)
+
+    # count and contents
+    content_faults = []
+    contents = [(c["name"].split("_", 2)[2], c["master"]) for c in islands[0]["cells"]] if islands else []
+    for island in islands:
+        own = [(c["name"].split("_", 2)[2], c["master"]) for c in island["cells"]]
+        if own != contents:
+            content_faults.append(f"{island['name']} holds other cells than the first island")
+        for cell in island["cells"]:
+            placed = components.get(cell["name"])
+            if placed is None:
+                content_faults.append(f"{cell['name']} missing")
+            elif placed[0] != cell["master"]:
+                content_faults.append(f"{cell['name']} is {placed[0]}, planned {cell['master']}")
+            elif placed[1] not in ("FIXED", "FIRM") or abs(placed[2] / units - cell["x"]) > 0.001 \
+                    or abs(placed[3] / units - cell["y"]) > 0.001:
+                content_faults.append(f"{cell['name']} {placed[1]} at ({placed[2] / units}, {placed[3] / units}), "
+                                      f"planned fixed at ({cell['x']}, {cell['y']})")
+            elif any(overlaps(shrunk(box_of(cell["name"])), box_of(name)) for name in near_islands):
+                content_faults.append(f"{cell['name']} overlaps another cell")
+    whole = [island for island in islands if all(c["name"] in components for c in island["cells"])]
+    report.check("spare islands", not content_faults and len(whole) == planned and len(islands) == planned,
+                 "; ".join(content_faults[:4]) or
+                 f"{len(whole)} whole islands of {len(contents)} cells (planned {planned}), every cell fixed at its site")
+
+    # places: outside macro keep-outs and the pin strips along the memory pin edges
+    halo = float(settings["macro_halo"])
+    strip_rows = int(settings["strip_rows"])
+    width, height = geometry["macro_size"]
+    core_y = geometry["core"][1]
+    row = 3.78
+    forbidden = []
+    for macro in geometry["macros"]:
+        x, y = macro["x"], macro["y"]
+        forbidden.append(("keep-out", [x - halo, y - halo, x + width + halo, y + height + halo]))
+        if macro["pins"] == "up":
+            edge = y + height + halo
+            low = core_y + -(-(edge - core_y - 1e-6) // row) * row
+            forbidden.append(("pin strip", [x, low, x + width + halo, low + strip_rows * row]))
+        else:
+            edge = y - halo
+            high = core_y + ((edge - core_y + 1e-6) // row) * row
+            forbidden.append(("pin strip", [x, high - strip_rows * row, x + width + halo, high]))
+    place_faults = []
+    for island in islands:
+        for kind, box in forbidden:
+            if overlaps(island["box"], box):
+                place_faults.append(f"{island['name']} in a {kind}")
+    report.check("spare places", not place_faults, "; ".join(place_faults[:4]) or
+                 f"no island in a macro keep-out or in the {strip_rows}-row pin strips")
+
+    # reach: every placed logic cell within the limit of a whole island
+    centres = [((i["box"][0] + i["box"][2]) / 2, (i["box"][1] + i["box"][3]) / 2) for i in whole]
+    limit = plan["summary"]["reach_limit_um"]
+    worst, worst_cell = 0.0, None
+    if centres:
+        for name, component in components.items():
+            master = component[0]
+            if name in spare_names or not master.startswith("sg13g2_") or "fill" in master \
+                    or "decap" in master or component[1] == "UNPLACED":
+                continue
+            box = box_of(name)
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+            if nearest > worst:
+                worst, worst_cell = nearest, name
+    report.check("spare reach", centres and worst <= limit,
+                 f"the farthest logic cell, {worst_cell}, is {worst:.1f} um from the centre of a whole island "
+                 f"(limit {limit})")
+
+    # ties, open outputs, clocks and chains
+    tie_faults = []
+    fanout_limit = int(settings["max_fanout"])
+    for island in islands:
+        names = {c["name"] for c in island["cells"]}
+        for cell in island["cells"]:
+            master = cell["master"]
+            pins = cells.get(master, {}).get("pins", {})
+            for pin, direction in pins.items():
+                if pin in ("VDD", "VSS") or master.startswith("sg13g2_tie"):
+                    continue
+                net = loads.get((cell["name"], pin))
+                if direction == "OUTPUT":
+                    users = [c for c in design["nets"].get(output_net.get((cell["name"], pin)), [])
+                             if c != (cell["name"], pin)]
+                    if pin == "GCLK":
+                        wanted = {(flop, "CLK") for flop in island["flops"]}
+                        if not wanted <= set(users):
+                            tie_faults.append(f"{cell['name']} does not clock its island's flip-flops")
+                    elif users:
+                        tie_faults.append(f"{cell['name']}/{pin} drives {len(users)} pins")
+                    continue
+                if pin == "CLK":
+                    continue
+                source = driver.get(net)
+                tie = components.get(source[0], ("",))[0] if source else ""
+                wanted = "sg13g2_tiehi" if pin == "RESET_B" else "sg13g2_tielo"
+                if tie != wanted or source[0] not in names:
+                    tie_faults.append(f"{cell['name']}/{pin} on {source}, not on a {wanted} of its island")
+                elif len([c for c in design["nets"][net] if c[0] != "PIN"]) - 1 > fanout_limit:
+                    tie_faults.append(f"{source[0]} drives more than {fanout_limit} pins")
+        gate_clock = loads.get((island["clock_gate"], "CLK"))
+        if gate_clock is None:
+            tie_faults.append(f"{island['clock_gate']} has no clock")
+    on_chain = [name for name in spare_names if name in chained]
+    report.check("spare tie-offs", not tie_faults and not on_chain,
+                 "; ".join(tie_faults[:4] + on_chain[:2]) or
+                 "every spare input on a tie cell of its island within the fanout limit, every output open but "
+                 "the clock gates', which clock their islands, and no spare flip-flop on a scan chain")
+
+
+def shrunk(box):
+    return [box[0] + 0.001, box[1] + 0.001, box[2] - 0.001, box[3] - 0.001]
+
+
+def spare_cells_of(plan):
+    return {cell["name"] for island in plan["islands"] for cell in island["cells"]}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -114,6 +248,7 @@ def main():
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--synchronizers", required=True)
+    parser.add_argument("--spares", help="island plan of a layout with spare cells")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -308,7 +443,10 @@ def main():
                 return component
         return "deep"
 
-    scan_flops = {n for n, c in design["components"].items() if "SCD" in cells.get(c[0], {}).get("pins", {})}
+    spare_plan = json.load(open(args.spares)) if args.spares else {"islands": []}
+    spare_cells = {cell["name"]: cell for island in spare_plan["islands"] for cell in island["cells"]}
+    scan_flops = {n for n, c in design["components"].items()
+                  if "SCD" in cells.get(c[0], {}).get("pins", {}) and n not in spare_cells}
     plain_flops = [n for n, c in design["components"].items()
                    if re.match(r"sg13g2_d(fr|ff)", c[0]) and n not in scan_flops]
     report.check("scan flip-flops", not plain_flops,
@@ -374,6 +512,9 @@ def main():
     detail = "; ".join(chain_faults[:6]) or (f"{chains} chains of {min(lengths)} to {max(lengths)} flip-flops, "
                                              "one clock each, none ending on a synchronizer")
     report.check("scan chains", not chain_faults, detail)
+
+    if args.spares:
+        check_spares(report, design, cells, geometry, settings, spare_plan, driver, loads, seen, box_of)
 
     enable = port_net.get("scan_en")
     fanout = len([c for c in design["nets"].get(enable, []) if c[0] != "PIN"])
