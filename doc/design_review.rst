@@ -8,7 +8,9 @@ review of the first plan and S1 to S4 from the review of the plan with those
 fixes in. Every fix below is part of the *Dereverberator specification*.
 Findings P1 and P2 came from the first layouts, V1 to V3 from the review of
 release 1.0, and L1 to L5 from the review of the release 1.2 plan (power
-recovery by clock gating in the frozen 1.1 outline).
+recovery by clock gating in the frozen 1.1 outline). The findings of the
+review of release 1.2 and of the release 1.3 plan (spare cells) stand in a
+table of their own below.
 
 .. list-table::
    :header-rows: 1
@@ -324,3 +326,95 @@ recovery by clock gating in the frozen 1.1 outline).
        Record *Power recovery*: the extra rules, started beside the recorded
        run, took the machine to 45 of 47 GB and were stopped, which bears
        the finding out.
+
+Release 1.3
+===========
+
+F1 and F2 come from the review of release 1.2, and S1 to S5 from the review
+of the release 1.3 plan, which puts spare cells into the base layers of the
+1.2 implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``constraints/synth_gating.sdc`` repeats the clocks, uncertainties,
+       derates, drivers, loads and port budgets of ``constraints/func.sdc``,
+       so a later change of a budget in ``func.sdc`` would not reach the
+       gated synthesis.
+     - medium
+     - The released constraints stay as they are. ``make test`` compares the
+       two files constraint by constraint and allows only the differences
+       that the head of ``synth_gating.sdc`` names.
+     - ``make test``, test ``synth_gating_sdc``: the released pair matches
+       on 149 constraints with 12 allowed differences; copies with the core
+       clock's setup uncertainty or an east-edge output delay changed, a
+       port delay overridden, the test-port delay widened to another port,
+       an unknown command or a missing file all fail.
+   * - F2
+     - The README had grown to about 400 lines with the narrative of every
+       release, against the short README that the requirements ask for.
+     - low
+     - The README keeps the design, one picture, the targets table, building
+       and testing, a table of releases and what is open; the narratives
+       moved to the release notes.
+     - README (about 230 lines, most of them the targets table and the make
+       targets).
+   * - S1
+     - Spare flip-flops made before global placement reach the scan
+       stitcher: a tied clock counts as a clock domain of its own and stops
+       the place stage, and a clocked spare joins a chain with its test
+       enable tied low, so the rest of that chain reads a constant in shift.
+     - serious
+     - Island sites are held by placement blockages through global
+       placement; the spare cells are made in them after global placement,
+       stitching and the scan-enable tree, before the clock tree.
+     - ``make spare-check-check-floorplan`` (no spare flip-flop on a chain,
+       16 chains traced) and ``make spare-check-check-scan`` (shift through
+       all 16 chains on the 1.3 netlist), in record *Spare cells*.
+   * - S2
+     - A spare flip-flop with a tied clock is an unclocked register for
+       ``check_setup``, and one on the ungated core clock takes about
+       5.5 uW, so 70 islands of two would use the power margin of 1.2.
+     - serious
+     - The island's flip-flops sit behind a spare clock gate with its enable
+       tied low, so they never switch. The gate itself is hung on the
+       nearest leaf of its clock after the tree is built, since as a sink of
+       the tree builder each gate drew a leaf buffer (about 1.7 mW in all).
+     - ``constrained`` and ``power`` of ``signoff/dereverb-spare.toml``; the
+       spares' power share in record *Spare cells*.
+   * - S3
+     - A check that ``synth_gating.sdc`` sets the same clocks and port delays
+       as ``func.sdc`` fails on the released pair, which differ on purpose,
+       and would make every landing fail in CI.
+     - medium
+     - The check allows exactly the differences named at the head of
+       ``synth_gating.sdc`` and is seen to fail on copies with one shared
+       budget changed.
+     - ``make test`` (F1).
+   * - S4
+     - A 200 um reach cannot be met with the west middle channel kept clear,
+       and a plain grid drops islands into the six-row pin strips, where the
+       capture registers are placed firm at their pins and would be
+       legalized away from the binding read path.
+     - medium
+     - Islands laid out by region: a staggered grid over the centre column,
+       a row on each channel's centre line outside the pin strips and halos,
+       and islands beside the register slave and the sequencer.
+     - Floorplan check with the islands (count, contents, places, pin strips
+       and halos, reach), seen to fail with one island taken out
+       (``make spare-island-off``); slack of the read paths in the sign-off
+       run.
+   * - S5
+     - The plan aimed CI at 45 minutes where the requirements aim at 30, and
+       a fourth layout in CI would add about a third.
+     - low
+     - CI builds 1.0, the 1.1 ECO and 1.3, which supersedes 1.2 there;
+       ``make signoff`` still builds and checks 1.2.
+     - CI time in record *Spare cells*.

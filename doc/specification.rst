@@ -844,3 +844,142 @@ The registers that still load on every clock without an enable of their own
 (the lanes' pipelines, the sequencer's pipe and flags, the crossbar's write
 data) are listed with the saving that an enable would bring as candidates for
 a later RTL revision (record *Power recovery*); 1.2 changes no RTL.
+
+Release 1.3
+===========
+
+Release 1.3 is the netlist of 1.2, equal by content, laid out anew with spare
+cells in its base layers, so that a small fix can later be made in the metal
+layers alone. RTL, ports, registers, ``ID`` 0xDE7B0202, die, core, rows, pins
+and pin order, memory places and power grid are those of 1.2. The spare cells
+carry no function: every input is on a tie cell, every output is open, and
+their flip-flops sit behind a clock gate whose enable is tied low.
+
+Fixes in the metal layers
+-------------------------
+
+A metal-only change is expected in the control logic, where a wrong decode,
+enable or flag is most likely to be found after tape-out. The datapath (lanes,
+reciprocal arithmetic, crossbar and memories) is too wide for a fix of a few
+gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Unit
+     - Likely fix
+     - Cells
+   * - register slave (``ahb_regs``, ``fabric_clk``)
+     - a new status or interrupt bit, a changed address or ``hsize`` decode,
+       a read-data bit
+     - flip-flop with reset on ``fabric_clk``, NAND, NOR, AOI, OAI, MUX
+   * - status and configuration crossings
+     - an acknowledge or request inverted or held one cycle longer
+     - flip-flop, inverter
+   * - input and output framers
+     - a changed ``tready``, ``tvalid`` or ``tlast`` condition, a count
+       compared one beat earlier
+     - NAND, NOR, AOI, OAI, flip-flop
+   * - band sequencer
+     - a changed start, stall or enable term of a band or phase, a flag
+       re-timed by one cycle
+     - AOI, OAI, MUX, flip-flop on ``core_clk``
+   * - gain and reciprocal control
+     - a valid or select re-timed by a cycle or inverted
+     - flip-flop, inverter, MUX
+   * - any unit
+     - a buffer or an inverter pair on a late net, a changed constant
+     - buffer, two inverters, tie cells
+
+Spare islands
+-------------
+
+Every island holds the same 15 cells, all from the approved list, in two rows
+of 35.04 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - clock gate of the island's flip-flops, clock from a leaf of the
+       ``core_clk`` or ``fabric_clk`` tree, enable and test enable tied low
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the design's scan flip-flop with reset, for a new or re-timed
+       register; reset tied high, data, scan data and scan enable tied low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - decodes and enables
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - set and clear terms, changed enables
+   * - ``sg13g2_mux2_1``
+     - 1
+     - read data or select
+   * - ``sg13g2_inv_1``
+     - 2
+     - inverted control, inverter pair on a late net
+   * - ``sg13g2_buf_2``
+     - 1
+     - buffer on a late or long net
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     - tie-offs of the island, each within the fanout limit of 8, and
+       constants for a change
+
+The islands are placed by region, from the die, rows, memories, channels and
+keep-outs. A cell of the control logic must lie within 200 um (Manhattan) of
+the centre of an island, so that a change does not need a long new wire.
+
+* Centre column: 46 islands in 13 staggered rows of four and three, from 15 um
+  inside the memory
+  keep-outs and the core edges.
+* Channels: six islands on the centre line of each of the six channels, clear
+  of the six-row pin strips along the memory edges, where the capture
+  registers are placed at their pins, and of the macro halos.
+* Control logic: two islands beside the register slave under the north pins,
+  on ``fabric_clk``, and two beside the band sequencer, placed from the
+  centres of those units in the 1.2 layout.
+
+That gives 86 islands, 84 on ``core_clk`` and 2 on ``fabric_clk``, with
+22,158 um2 of cells, 1.05% of the placed standard-cell area of 1.2. Every
+point of the core outside the keep-outs lies within 183 um of an island's
+centre. ``flow/spare_plan.py`` derives the plan, and ``flow/spare_islands.json``
+holds it.
+
+The island sites are held by placement blockages through global placement.
+The cells are made after global placement, scan stitching and the scan-enable
+tree, and before the clock tree, so the stitcher never sees them and no spare
+flip-flop is on a scan chain. The spare gates and tie cells are kept from
+repair; the clock gates and flip-flops are left free for the tree builder.
+
+The island clock gates are taken off the clock before the tree is built and
+then each is connected to the nearest leaf net of its clock that drives fewer
+than 8 clock pins. As sinks of the tree builder they drew a leaf buffer each
+and raised the clock network's power by about 1.7 mW, against a budget of
+0.3 mW for the spares. On the core clock the nearest leaf is one of the band
+clock, behind the coarse gate, or one of the free-running tree, and
+``build/spare/cts/reports/spare_clock.txt`` lists the leaf of every island.
+The island's flip-flops therefore share the clock of the logic around them:
+the band clock in the band core, the free-running clock near the framers, the
+crossings and the register slave.
+
+Using a spare
+-------------
+
+A metal-only change connects the spare cells it needs and re-ties their inputs.
+For a new register, the island's clock gate gets its enable from the new
+logic, or from the island's ``sg13g2_tiehi`` where the register loads on
+every cycle, and the flip-flop's ``RESET_B`` moves from the tie cell to the
+reset of its domain. Scan data and scan enable stay tied low, so a register
+added in metal is not on a scan chain and is not covered by the scan test.
+A spare flip-flop on ``core_clk`` must not take a ``fabric_clk`` bit, and one
+behind the band gate must not take a register that clocks while the core is
+idle: the two islands beside the register slave are on ``fabric_clk``, and the
+leaf list shows which core islands are free-running.
