@@ -145,7 +145,8 @@ check-cells: $(CHECKED)/finish.stamp
 
 # scan shift and the four-state reset check on the last netlist of the flow
 check-scan: $(CHECKED)/finish.stamp
-	python3 tests/scan/run_scan.py $(CHECKED)/finish/$(TOP).v --record $(CHECKED_SCAN) --build $(CHECKED)/scan_xprop
+	python3 tests/scan/run_scan.py $(CHECKED)/finish/$(TOP).v --record $(CHECKED_SCAN) --build $(CHECKED)/scan_xprop \
+	  $(if $(CHECKED_SPARES),--spares $(CHECKED_SPARES))
 
 check-xprop: $(CHECKED)/finish.stamp
 	$(MAKE) --no-print-directory xprop-rtl xprop-netlist NETLIST=$(CHECKED)/finish/$(TOP).v \
@@ -233,7 +234,7 @@ own-checks-lp:
 	$(MAKE) --no-print-directory $(OWN_CHECKS) lp-sce-off $(LP_CHECKED)
 
 own-checks-spare:
-	$(MAKE) --no-print-directory $(OWN_CHECKS) spare-sce-off spare-island-off check-spare-plan $(SP_CHECKED)
+	$(MAKE) --no-print-directory $(OWN_CHECKS) spare-sce-off spare-flop-chained spare-island-off check-spare-plan $(SP_CHECKED)
 
 clean:
 	rm -rf $(FLOW) $(APPROVED)

@@ -44,6 +44,7 @@ proc report_ends {file} {
 # limit, so each round repairs setup to a margin and loads and slews to the share of settings.tcl.
 set eco_setup_margin 0.3
 set eco_load_margin $slew_margin
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.1}]
 
 # Release 1.2 times each round as sign-off does instead (ECO_RC_FACTORS in flow/lp.mk): late paths on the
 # extraction with the capacitance times the slow factor, early paths times the fast one. On its first layout a
@@ -65,7 +66,7 @@ proc time_extracted {} {
 }
 
 proc eco_round {round} {
-  global block reports rules eco_setup_margin eco_load_margin eco_rc_factors
+  global block reports rules eco_setup_margin eco_load_margin eco_hold_margin eco_rc_factors
 
   array set before {}
   foreach inst [$block getInsts] {
@@ -76,7 +77,7 @@ proc eco_round {round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_load_margin -cap_margin $eco_load_margin
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin $eco_hold_margin
 
   # only new and resized cells move in legalizing
   set held {}

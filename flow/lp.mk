@@ -121,7 +121,7 @@ define sce_off_recipe
 	mkdir -p $(1)/scan_gate_off
 	python3 tests/scan/sce_off.py $(1)/finish/$(TOP).v '$(LP_SCE_GATE)' $(1)/scan_gate_off/$(TOP).v
 	if python3 tests/scan/run_scan.py $(1)/scan_gate_off/$(TOP).v --record $(1)/place/place.log \
-	    --build $(1)/scan_gate_off > $(1)/scan_gate_off/scan.log 2>&1; then \
+	    --build $(1)/scan_gate_off $(2) > $(1)/scan_gate_off/scan.log 2>&1; then \
 	  cat $(1)/scan_gate_off/scan.log; echo "scan gate off: FAIL, the shift test passed with $(LP_SCE_GATE) off scan_en"; exit 1; \
 	fi
 	grep -i 'fail' $(1)/scan_gate_off/scan.log | head -3

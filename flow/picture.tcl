@@ -13,14 +13,18 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 set resolution 2.5
 
-# a region in um, with the named cells and nets alone highlighted
+# a region in um, or the whole die, with the named cells and nets alone highlighted
 gui::set_display_controls "Nets/Signal" visible false
 if {[info exists ::env(PICTURE_AREA)]} {
   set area $::env(PICTURE_AREA)
   set resolution 0.1
+}
+if {[info exists ::env(PICTURE_CELLS)]} {
   foreach pattern $::env(PICTURE_CELLS) {
     select -type Inst -name $pattern -highlight 0
   }
+}
+if {[info exists ::env(PICTURE_NETS)]} {
   foreach pattern $::env(PICTURE_NETS) {
     select -type Net -name $pattern -highlight 1
   }

@@ -3,6 +3,9 @@
 SP := $(BUILD)/spare
 SPARE_PLAN := flow/spare_islands
 SPARE_INPUTS := $(SPARE_PLAN).tcl flow/spare_reserve.tcl flow/spare_create.tcl
+# With the ECO's hold margin of 0.1 ns the first 1.3 layout signed off at +0.134 ns fast hold, on a scan hop in
+# the configuration crossing, against +0.142 ns in 1.2; the rounds of 1.3 repair hold to 0.15 ns.
+SPARE_ECO_HOLD_MARGIN := 0.15
 
 .PHONY: spare-place spare-cts spare-route spare-eco spare-finish spare-gds spare-views spare-pictures spare-plan \
 	check-spare-plan
@@ -51,6 +54,7 @@ $(SP)/route.stamp: $(SP)/cts.stamp FORCE
 $(SP)/eco.stamp: $(SP)/route.stamp FORCE
 	$(call stage,$< $(SP)/route/$(TOP).odb flow/eco.tcl flow/spef_scale.py $(BACKEND_INPUTS),mkdir -p $(SP)/eco/reports \
 	  && ROUTED=$(SP)/route/$(TOP) RESULT=$(SP)/eco/$(TOP) REPORTS=$(SP)/eco/reports ECO_RC_FACTORS="$(LP_ECO_RC_FACTORS)" \
+	     ECO_HOLD_MARGIN=$(SPARE_ECO_HOLD_MARGIN) \
 	     $(call backend_command,flow/eco.tcl,$(SP)/eco/eco.log))
 
 $(SP)/finish.stamp: $(SP)/eco.stamp FORCE
@@ -90,4 +94,36 @@ spare-island-off: $(SP)/place.stamp
 
 # the shift test seen to fail on the 1.3 netlist with one gate's test enable tied low
 spare-sce-off: $(SP)/finish.stamp
-	$(call sce_off_recipe,$(SP))
+	$(call sce_off_recipe,$(SP),--spares $(SPARE_PLAN).json)
+
+# the placed 1.3 layout with the spare islands highlighted, and the congestion of the final global route
+spare-pictures: $(SP)/finish.stamp
+	mkdir -p $(SP)/pictures
+	PICTURE_DEF=$(SP)/place/$(TOP).def PICTURE_LAYOUT=$(SP)/pictures/islands_full.png PICTURE_CELLS="spare_*" \
+	  $(call picture_command,flow/picture.tcl,$(SP)/pictures/islands.log)
+	convert $(SP)/pictures/islands_full.png -resize 900x $(SP)/pictures/islands.png
+	cp $(SP)/place/congestion.png $(SP)/pictures/congestion_place.png
+	python3 flow/congestion_map.py --report $(SP)/route/reports/congestion_repair.rpt \
+	  --geometry $(LP)/floorplan/geometry.json --png $(SP)/pictures/congestion_final.png \
+	  --summary $(SP)/pictures/congestion_final.txt
+	cat $(SP)/pictures/congestion_final.txt
+
+# the spare part of the shift test seen to fail once: one spare flip-flop's scan enable moved onto scan_en
+spare-flop-chained: $(SP)/finish.stamp
+	mkdir -p $(SP)/flop_chained
+	sed -e '/ spare_0_flop0 (/,/;/s/\.SCE([^)]*)/.SCE(scan_en)/' $(SP)/finish/$(TOP).v > $(SP)/flop_chained/$(TOP).v
+	if python3 tests/scan/run_scan.py $(SP)/flop_chained/$(TOP).v --record $(SP)/place/place.log \
+	    --build $(SP)/flop_chained --spares $(SPARE_PLAN).json > $(SP)/flop_chained/scan.log 2>&1; then \
+	  cat $(SP)/flop_chained/scan.log; echo "flop chained: FAIL, the shift test passed with spare_0_flop0 on scan_en"; exit 1; \
+	fi
+	grep 'FAIL' $(SP)/flop_chained/scan.log
+	@echo 'flop chained: the shift test fails with spare_0_flop0 on scan_en, as it should'
+
+# the clock trees of 1.2 and 1.3 side by side
+spare-clock-report: $(SP)/finish.stamp $(LP)/finish.stamp
+	mkdir -p $(SP)/clock_report
+	FINISHED=$(LP)/finish/$(TOP) CLOCK_REPORT=$(SP)/clock_report/release_12.txt \
+	  $(call backend_command,flow/clock_report.tcl,$(SP)/clock_report/release_12.log)
+	FINISHED=$(SP)/finish/$(TOP) CLOCK_REPORT=$(SP)/clock_report/release_13.txt \
+	  $(call backend_command,flow/clock_report.tcl,$(SP)/clock_report/release_13.log)
+	cat $(SP)/clock_report/release_12.txt $(SP)/clock_report/release_13.txt

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -23,12 +24,32 @@ def read_record(path):
     return chains
 
 
+# spare flip-flops stay off the chains: scan enable, scan data and data on a tie-low cell of their island
+def check_spares(text, plan_path):
+    plan = json.load(open(plan_path))
+    flops = [flop for island in plan["islands"] for flop in island["flops"]]
+    tie_low = set(re.findall(r"^\s*sg13g2_tielo\s+(\S+)\s*\(\s*\.L_LO\(([^)]+)\)", text, re.M))
+    tie_nets = {net.strip() for _, net in tie_low}
+    faults = []
+    for flop in flops:
+        match = re.search(r"^\s*sg13g2_sdf\w*\s+%s\s*\((.*?)\);" % re.escape(flop), text, re.M | re.S)
+        if not match:
+            faults.append(f"{flop} missing")
+            continue
+        pins = dict(re.findall(r"\.(\w+)\(([^)]*)\)", match.group(1)))
+        for pin in ("SCE", "SCD", "D"):
+            if pins.get(pin, "").strip() not in tie_nets:
+                faults.append(f"{flop}/{pin} on {pins.get(pin, 'nothing').strip()}, not on a tie-low cell")
+    return len(flops), faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("netlist")
     parser.add_argument("--record", default=os.path.join(ROOT, "build/flow/place/place.log"),
                         help="log of the stitching step, with one 'scan: chain' line a chain")
     parser.add_argument("--build", default=os.path.join(ROOT, "build/scan_xprop"))
+    parser.add_argument("--spares", help="island plan whose spare flip-flops must stay off the chains")
     args = parser.parse_args()
 
     for path in (args.netlist, args.record):
@@ -52,6 +73,14 @@ def main():
     scan_cells = len(SCAN_CELL.findall(text))
     plain_flops = len(PLAIN_FLOP.findall(text))
     print(f"scan: netlist {args.netlist}, {scan_cells} scan flip-flops, {plain_flops} without scan")
+    spare_faults = []
+    if args.spares:
+        spares, spare_faults = check_spares(text, args.spares)
+        scan_cells -= spares
+        print(f"scan: {spares} spare flip-flops off the chains, {len(spare_faults)} not tied low")
+        if spare_faults:
+            print("scan: FAIL, " + "; ".join(spare_faults[:4]))
+            return 1
     counts_agree = scan_cells == recorded
 
     os.makedirs(os.path.join(args.build, "scan"), exist_ok=True)
