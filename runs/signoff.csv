@@ -56,3 +56,22 @@ dereverb-lp,setup_slack_ns,0.352748
 dereverb-lp,synth_cells,105704
 dereverb-lp,timed_endpoints,70811
 dereverb-lp,wire_length_um,8.53223e+06
+dereverb-spare,band_lane_cycles,474
+dereverb-spare,bench_band_cycles,237
+dereverb-spare,bench_frame_cycles,8521
+dereverb-spare,bench_lanes,2
+dereverb-spare,cell_area_um2,2.18642e+06
+dereverb-spare,core_area_um2,4.81961e+06
+dereverb-spare,die_area_um2,4.99213e+06
+dereverb-spare,die_aspect,1.41445
+dereverb-spare,excepted_endpoints,455
+dereverb-spare,exceptions,17
+dereverb-spare,frame_lane_cycles,17042
+dereverb-spare,hold_slack_ns,0.170659
+dereverb-spare,max_delays_ns,28.6458
+dereverb-spare,period_ns,7.8125
+dereverb-spare,power_mw,27.5679
+dereverb-spare,setup_slack_ns,0.404515
+dereverb-spare,synth_cells,105704
+dereverb-spare,timed_endpoints,70812
+dereverb-spare,wire_length_um,8.79527e+06
