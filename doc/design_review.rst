@@ -227,14 +227,14 @@ table of their own below.
    * - V1
      - Found in the review of release 1.0. The views copied
        ``constraints/func.sdc`` and ``shift.sdc``, which source the sign-off
-       command's helper by an absolute path of the build machine, so chip
+       command's support script by an absolute path of the build machine, so chip
        integration could not read them.
      - serious
      - Each corner's views session writes a standalone SDC for each mode
        after the clock tree, with the port delays resolved
        (``dereverb_func_<corner>.sdc``, ``dereverb_shift_<corner>.sdc``),
        for 1.0 and 1.1 alike.
-     - ``make check-views`` reads them with the helper absent, and
+     - ``make check-views`` reads them without that script, and
        ``tests/unit/checks/views_cases.sh`` shows it failing on a view SDC
        that sources a missing file, among seven such cases.
    * - V2
@@ -242,7 +242,7 @@ table of their own below.
        mutant was called equivalent with no proof.
      - minor
      - None in the design. The mutant is described exactly, and a proof
-       with helper invariants shows the mutated register equal to the
+       with auxiliary invariants shows the mutated register equal to the
        original in every cycle where a unit reads it; the list of reads is
        taken from the RTL.
      - ``make prove-fetch-par`` (k-induction at depth 8, proved in 2 s; the
@@ -364,7 +364,7 @@ of the release 1.3 plan, which puts spare cells into the base layers of the
      - The README keeps the design, one picture, the targets table, building
        and testing, a table of releases and what is open; the narratives
        moved to the release notes.
-     - README (about 230 lines, most of them the targets table and the make
+     - README (about 250 lines, most of them the targets table and the make
        targets).
    * - S1
      - Spare flip-flops made before global placement reach the scan
@@ -386,7 +386,7 @@ of the release 1.3 plan, which puts spare cells into the base layers of the
      - The island's flip-flops sit behind a spare clock gate with its enable
        tied low, so they never switch. The gate itself is hung on the
        nearest leaf of its clock after the tree is built, since as a sink of
-       the tree builder each gate drew a leaf buffer (about 1.7 mW in all).
+       the tree builder each gate drew a leaf buffer (about 1.5 mW in all).
      - ``constrained`` and ``power`` of ``signoff/dereverb-spare.toml``; the
        spares' power share in record *Spare cells*.
    * - S3

@@ -2,6 +2,79 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 is the netlist of 1.2, equal by content, laid out anew in the
+same die, core, rows, pins, pin order, memory places and grid, with 86
+islands of spare cells in its base layers, so that a later fix of a gate or
+two can be made in the metal layers alone (*Dereverberator specification*,
+section Release 1.3; record *Spare cells*). The RTL, registers, ``ID``
+(0xDE7B0202) and function are those of 1.1 and 1.2. Release 1.2 stays the
+current release until the release run of 1.3 has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - spare cells
+     - 86 islands of 15 cells (a clock gate, two scan flip-flops with reset,
+       NAND, NOR, AOI, OAI, MUX, two inverters, a buffer and four tie
+       cells), 1,290 cells and 22,158 um2, 1.05% of the standard cells of
+       1.2; every logic cell within 183.1 um of an island
+   * - power on the workload run, typical corner
+     - 27.568 mW against at most 28.0 (1.2: 27.273), 0.048 mW of it in the
+       spare cells; 23.277 mW over frames 4 to 7 at the real hop
+   * - layout
+     - ``make spare-finish``: the 1.2 netlist and floorplan placed and routed
+       anew around the islands (``build/spare``)
+   * - sign-off configuration
+     - ``signoff/dereverb-spare.toml``, which includes the locked
+       ``signoff/dereverb-spare.limits.toml`` (the limits of 1.2)
+   * - hand-off views
+     - ``make spare-views``, in ``build/spare/views``
+
+Sign-off of 1.3
+---------------
+
+``signoff run signoff/dereverb-spare.toml --record`` at commit ``f77cd3f``
+gave ``SIGNOFF PASS dereverb-spare: 30 passed``, with ``power_mw`` 27.568,
+setup slack +0.405 ns (func, slow; 1.2: +0.353) and hold slack +0.171 ns
+(fast; 1.2: +0.142), the ``frozen`` check passing on the pins, pin order and
+outline of the 1.2 final DEF, and ``equiv``, ``rtl`` and ``constrained``
+passing with the spares present. Every own check of the 1.3 layout passed,
+and the floorplan check and the shift test failed as they must without one
+island, with one gate's test enable tied low and with one spare flip-flop on
+``scan_en`` (record *Spare cells*). The rows of 1.0, 1.1 and 1.2 in
+``runs/signoff.csv`` are unchanged.
+
+The release run of 1.3 has not been made yet.
+
+Changes seen at integration
+---------------------------
+
+* The spare cells are tied off and carry no function. Their clock gates hang
+  on leaves of ``core_clk`` and ``fabric_clk`` with their enables tied low,
+  so the spare flip-flops never switch.
+* The clock insertion delays fall by up to 0.09 ns against 1.2, since the
+  tree is built anew (*Integration notes*, section Release 1.3).
+* The Liberty models, SPEF, SDC, LEF and GDS are written anew from the 1.3
+  layout. The LEF's pins and outline are those of 1.2.
+
+Open in 1.3
+-----------
+
+* The release run of 1.3.
+* The kit's extra DRC rules on the 1.3 layout.
+* The routing margin: 154 gcell edges over the adjusted capacity in the final
+  global route, all with free tracks (1.2: 117). The third attempt, a higher
+  placement density, did not bring it down, and it is not tried again.
+* The ECO rounds of 1.3 repair hold to 0.15 ns on the flow's extraction to
+  keep the hold margin of 1.2, which added about 5,000 hold buffers where a
+  targeted repair of a few endpoints would do.
+
 Release 1.2
 ===========
 

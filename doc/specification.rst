@@ -962,7 +962,7 @@ repair; the clock gates and flip-flops are left free for the tree builder.
 The island clock gates are taken off the clock before the tree is built and
 then each is connected to the nearest leaf net of its clock that drives fewer
 than 8 clock pins. As sinks of the tree builder they drew a leaf buffer each
-and raised the clock network's power by about 1.7 mW, against a budget of
+and raised the clock network's power by about 1.5 mW, against a budget of
 0.3 mW for the spares. On the core clock the nearest leaf is one of the band
 clock, behind the coarse gate, or one of the free-running tree, and
 ``build/spare/cts/reports/spare_clock.txt`` lists the leaf of every island.

@@ -247,6 +247,52 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - 0 (main 590 rules; extra 862 rules in their own run)
      - 27.273 mW
 
+   * - spare-1 (1.3, spare gates as tree sinks)
+     - *Spare cells*
+     - sign-off, power and constraints only
+     - n/a
+     - n/a
+     - n/a
+     - 109 edges over adjusted capacity
+     - not run
+     - 29.005 mW
+   * - spare-2 (density 0.78)
+     - *Spare cells*
+     - sign-off, power only
+     - n/a
+     - n/a
+     - n/a
+     - 161 edges over adjusted capacity
+     - not run
+     - 29.223 mW
+   * - spare-3 (gates on leaves, density 0.78)
+     - *Spare cells*
+     - sign-off, power only
+     - n/a
+     - n/a
+     - n/a
+     - 161 edges over adjusted capacity
+     - not run
+     - 26.985 mW
+   * - spare-4 (gates on leaves, density 0.70)
+     - *Spare cells*
+     - sign-off, recorded
+     - +0.400
+     - 0
+     - +0.134
+     - 154 edges over adjusted capacity, all with free tracks
+     - 0 (main 590 rules)
+     - 27.468 mW
+   * - spare-5 (ECO hold margin 0.15 ns)
+     - *Spare cells*
+     - sign-off, recorded
+     - +0.405
+     - 0
+     - +0.171
+     - 154 edges over adjusted capacity, all with free tracks
+     - 0 (main 590 rules)
+     - 27.568 mW
+
 The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
 the stacks-2 layouts in the outline computed from it (core 2,603.5 x
 1,859.8 um, 4.94 mm2 of die). From stacks-3 on, the layouts take the frozen
@@ -277,3 +323,10 @@ route; the ECO stage alone differs.
 The record *Release 1.2 sign-off* holds the release run of all three
 configurations at the release commit ``9d8cbe1`` and the run of the kit's
 extra DRC rules on the 1.2 layout.
+
+The record *Spare cells* holds release 1.3: the 1.2 netlist laid out anew
+with 86 spare islands, the trials of how the spares are clocked, the third
+attempt at the routing margin, and the recorded sign-off run of
+``signoff/dereverb-spare.toml`` (spare-5, which replaced the rows of spare-4
+in ``runs/signoff.csv``). Its overflow is that of the final global route, and
+its last column ``power_mw`` on the workload run.
