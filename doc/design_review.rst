@@ -417,4 +417,5 @@ of the release 1.3 plan, which puts spare cells into the base layers of the
      - low
      - CI builds 1.0, the 1.1 ECO and 1.3, which supersedes 1.2 there;
        ``make signoff`` still builds and checks 1.2.
-     - CI time in record *Spare cells*.
+     - Record *Spare cells*, section CI: 2,372 s (40 minutes) on a clean
+       clone, beside other runs, against the aim of 30.

@@ -372,6 +372,18 @@ of 1.2, 1.0 and 1.1 equal by content to their releases (``b191f1b8``,
 ``fc4717bc``, ``c57c1716``) after the changes to the place, clock-tree and
 ECO scripts, which act only where the spare variables are set.
 
+CI
+==
+
+``.ci/run`` on a clean clone at ``f77cd3f`` with an empty ``HOME`` passed in
+2,372 s (40 minutes, against an aim of 30). It built 1.0, the 1.1 ECO and
+1.3 through detailed routing, ran ``--early`` on the placed 1.3 DEF, the
+floorplan check with the islands and its failing case without ``spare_40``,
+and the scan, approved-cell and equivalence checks of the 1.3 netlist. Its
+1.3 final DEF was equal by content to the one signed off (``933f2b4e``). For
+its first 14 minutes it shared the machine with the end of the recorded
+run, and after that with the kit's extra DRC rules at the lowest priority.
+
 Not run or open
 ===============
 
@@ -383,3 +395,5 @@ Not run or open
 * The ECO's hold margin of 0.15 ns is a blunt fix (above).
 * A metal-only change has not been tried on the islands; the plan is judged
   by the fixes listed in the specification.
+* CI took 40 minutes on a busy machine, against the aim of 30 minutes; it
+  has not been timed alone.
