@@ -50,7 +50,9 @@ island, with one gate's test enable tied low and with one spare flip-flop on
 ``scan_en`` (record *Spare cells*). The rows of 1.0, 1.1 and 1.2 in
 ``runs/signoff.csv`` are unchanged.
 
-The release run of 1.3 has not been made yet.
+The kit's extra DRC rules, run once on the 1.3 layout through
+``signoff/dereverb-spare-extra.toml`` in 6,764 s, gave no marker on 862
+rules. The release run of 1.3 has not been made yet.
 
 Changes seen at integration
 ---------------------------
@@ -67,7 +69,6 @@ Open in 1.3
 -----------
 
 * The release run of 1.3.
-* The kit's extra DRC rules on the 1.3 layout.
 * The routing margin: 154 gcell edges over the adjusted capacity in the final
   global route, all with free tracks (1.2: 117). The third attempt, a higher
   placement density, did not bring it down, and it is not tried again.

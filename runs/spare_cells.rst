@@ -384,13 +384,24 @@ and the scan, approved-cell and equivalence checks of the 1.3 netlist. Its
 its first 14 minutes it shared the machine with the end of the recorded
 run, and after that with the kit's extra DRC rules at the lowest priority.
 
+Extra DRC rules
+===============
+
+``signoff run signoff/dereverb-spare-extra.toml --only drc -j 3`` ran once on
+the 1.3 layout, in its own output folder, outside any release run, at the
+lowest priority beside CI::
+
+    PASS  drc          3 of 3 items passed, 6764 s
+    deck ran 862 KLayout rules
+
+No marker on any of the 862 rules; the density rules were not checked and
+the memories are black boxes, as in the main decks.
+
 Not run or open
 ===============
 
 * The release run of 1.3 (``make signoff SIGNOFF_FLAGS=--release`` from a
   clean checkout at the release commit) has not been made.
-* The kit's extra DRC rules on 1.3 (``signoff/dereverb-spare-extra.toml``)
-  have not been run.
 * The routing margin target is not met (154 edges) and is not tried again.
 * The ECO's hold margin of 0.15 ns is a blunt fix (above).
 * A metal-only change has not been tried on the islands; the plan is judged
