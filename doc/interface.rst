@@ -182,7 +182,9 @@ The history holds six frames. Band b of frame t+1 is accepted only after band
 b of frame t has been read for processing, so a beat can wait while the core is
 behind. No beat is lost or reordered by the wait. ``STATUS.OVERRUN`` is set
 when the overwrite rule holds ``s_axis_tready`` low while ``s_axis_tvalid`` is
-high, and not when ``ENABLE`` holds it low.
+high, and not when ``ENABLE`` holds it low. At a frame boundary with ``ENABLE``
+at 0 the beat is held by ``ENABLE``, and ``OVERRUN`` is not set even where the
+overwrite rule would hold it too.
 
 Framing errors
 --------------
@@ -195,8 +197,8 @@ comes first.
   ``STATUS.FRAMING_ERROR`` is set.
 * Beat 127 without ``s_axis_tlast`` ends the frame, which is processed, and
   ``STATUS.FRAMING_ERROR`` is set. The following beats are accepted and
-  dropped up to and including the next beat with ``s_axis_tlast``. The beat
-  after it is beat 0 of the next frame.
+  dropped, whatever ``ENABLE`` is, up to and including the next beat with
+  ``s_axis_tlast``. The beat after it is beat 0 of the next frame.
 
 Either way the next frame starts aligned, so one bad frame never shifts the
 bands of later frames.
@@ -211,7 +213,8 @@ beat 63. ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` are held
 while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. With
 ``m_axis_tready`` held high, the last beat of a frame leaves within the
 ``frame_cycles`` bound of the *Dereverberator specification*, section
-Verification, after the last input beat of that frame.
+Verification, counted from the later of the frame's last input beat and the
+last output beat of the frame before.
 
 When ``m_axis_tready`` is held low, the core stops at the next band boundary
 and the input is then held back by the overwrite rule. No word is lost.
@@ -240,8 +243,9 @@ Only 32-bit word access is supported. A transfer with ``ahb_hsize`` other than
 3'b010, with ``ahb_haddr[1:0]`` not 0, or to an unmapped address (0x020 to
 0xFFF) gets the two-cycle ERROR response (``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then ``ahb_hreadyout`` high with ``ahb_hresp`` high) and
-has no effect. Writes to read-only registers and bits are ignored with OKAY.
-Unused bits read as 0.
+has no effect. In every other cycle ``ahb_hreadyout`` is 1 and ``ahb_hresp``
+is 0, in and outside a data phase. Writes to read-only registers and bits are
+ignored with OKAY. Unused bits read as 0.
 
 A write takes effect at the end of its data phase. A read returns the register
 as it stands after every earlier transfer, so a read directly after a write to
@@ -272,8 +276,8 @@ was rejected).
      - ``STATUS``
      - RO, W1C
      - 0x00000020
-     - see `STATUS`_ (``CFG_PENDING`` is 1 until the first transfer is
-       acknowledged)
+     - see `STATUS`_ (``CFG_PENDING`` is 1 until the first transfer has
+       closed)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -341,8 +345,8 @@ STATUS
    * - 5
      - ``CFG_PENDING``
      - RO
-     - the core has not yet acknowledged a configuration transfer that
-       carries the current register values
+     - no configuration transfer that carries the current register values
+       has closed yet
    * - 31:16
      - ``FRAME_COUNT``
      - RO
@@ -357,8 +361,8 @@ whether or not the bit was already 1. A frame done with ``HOLD`` = 0 leaves it
 as it is.
 
 ``irq_frame`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 0 to 2,
-taken from a register, so it follows a change of either register one
-``fabric_clk`` cycle later.
+from a flip-flop loaded with the registers' next values, so it changes at the
+same ``fabric_clk`` edge as the registers.
 
 Release 1.0 (``ID`` version 0x01) has no ``HOLD`` interrupt. Bit 2 of
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 there and ignores writes, and
@@ -381,17 +385,26 @@ Configuration transfer
 ======================
 
 ``ENABLE``, ``LAMBDA``, ``FLOOR`` and the band reset requests reach the core
-by a handshake between the clocks. A transfer carries all of them at once and
-is started after each reset ends and after every write that changes the
-configuration. A write that leaves the configuration as it was starts none.
-The core takes a snapshot of the configuration that it has received at the
-start of each frame, and the frame uses only that snapshot.
+by a handshake between the clocks. A transfer carries all of them at once. It
+starts after each reset ends and after every write of ``CTRL``, every accepted
+write of ``LAMBDA`` or ``FLOOR`` and every write of ``BAND_RESET`` with a bit
+set, whether or not the write changes a value. The core takes a snapshot of
+the configuration that it has received at the start of each frame, and the
+frame uses only that snapshot.
 
-``STATUS.CFG_PENDING`` reads 1 from a write that needs a transfer until the
-core has acknowledged a transfer carrying it. It also reads 1 from the release
-of ``fabric_rst_n``, and from the assertion of ``core_rst_n``, until the
-transfer that follows the reset is acknowledged. Once it reads 0, the next frame to start uses the current
-register values.
+A frame starts when the core begins to process it, once band 0 of its input is
+in the history and the frame before it is done. With the core busy, that can
+be long after the frame's first beat. A frame is done when the update of band
+31 has been written. With ``m_axis_tready`` high this is at most 630 /
+``LANES`` core cycles after the frame's last output beat (about 80 cycles at
+two lanes), and with the output stalled it can come before that beat.
+
+``STATUS.CFG_PENDING`` reads 1 from a write that starts a transfer until a
+transfer carrying it has closed. A transfer closes within 193 ns of its start
+(*Dereverberator specification*, section Crossings). ``CFG_PENDING`` also reads
+1 from the release of ``fabric_rst_n``, and from the assertion of
+``core_rst_n``, until the transfer that follows the reset has closed. Once it
+reads 0, the next frame to start uses the current register values.
 
 Frame done, the frame count, ``HOLD`` and the error events reach the
 registers by a second handshake. ``BUSY``, ``HOLD``, ``FRAME_COUNT``, the
@@ -448,10 +461,15 @@ is in reset.
        ignored. An address phase is taken in the first cycle after the
        release.
    * - registers
-     - keep their values and are sent again. ``BUSY``, ``HOLD`` and
-       ``FRAME_COUNT`` read 0. Sticky bits and ``IRQ_STATUS`` are kept.
+     - keep their values and are sent again. ``BUSY`` reads 0 within 3
+       ``fabric_clk`` periods of the assertion. ``HOLD`` and ``FRAME_COUNT``
+       keep their values until the status transfer after the release, within
+       24 ``fabric_clk`` periods of it, and then read 0. Sticky bits and
+       ``IRQ_STATUS`` are kept.
      - reset values, ``irq_frame`` low. ``HOLD`` and ``FRAME_COUNT`` read 0
-       until the next frame done brings the core's values.
+       until the status transfer that follows the release brings the core's
+       values, within 24 ``fabric_clk`` periods of it. That transfer sets no
+       ``IRQ_STATUS`` bit of its own.
    * - events in flight
      - dropped, no spurious event
      - dropped, no spurious event
@@ -477,7 +495,7 @@ Requests that meet
      - The register takes the value at once and reads it back. The open
        transfer keeps the values it was loaded with. A new transfer with all
        current values starts when the open one closes, and
-       ``CFG_PENDING`` stays 1 until it is acknowledged. A frame that starts
+       ``CFG_PENDING`` stays 1 until the new one has closed. A frame that starts
        in between uses the earlier values.
    * - several writes while one transfer is open
      - Only the values at the close of the open transfer are sent, so an
@@ -507,7 +525,8 @@ Requests that meet
      - The write wins and the bit reads 0. ``STATUS.HOLD`` reads 0 too.
    * - write to ``IRQ_ENABLE.HOLD`` in the cycle in which ``IRQ_STATUS.HOLD``
        is set
-     - ``irq_frame`` follows both new values one ``fabric_clk`` cycle later.
+     - ``irq_frame`` follows both new values at the same ``fabric_clk`` edge
+       as the registers.
    * - status event during a read of ``STATUS`` or ``IRQ_STATUS``
      - The order is free. The event is seen by this read or by the next one.
    * - history write from the input and history read for processing

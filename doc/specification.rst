@@ -743,8 +743,9 @@ prints these figures:
      - ``LANES`` from the identification register
      - 2 to 4
    * - ``frame_cycles``
-     - largest count, over the frames of the run, from the last input beat of
-       a frame to its last output beat, with the output always ready
+     - largest count, over the frames of the run, from the later of the last
+       input beat of a frame and the last output beat of the frame before, to
+       the frame's last output beat, with the output always ready
      - 10,000, and 21,000 / lanes (7,000 at three lanes)
    * - ``band_cycles``
      - largest interval between the starts of two consecutive bands of one

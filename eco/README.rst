@@ -28,7 +28,7 @@ The bench predicts ``IRQ_STATUS.HOLD`` from ``STATUS.HOLD``, read with the
 frame count that shows which frame done it belongs to. Every read of
 ``IRQ_STATUS`` in every run also checks that ``irq_frame`` in its data phase
 equals the OR of the value read and the bench's copy of ``IRQ_ENABLE``, so the
-line follows both registers one ``fabric_clk`` cycle after their change. The
+line changes at the same ``fabric_clk`` edge as both registers. The
 ID checks of every run expect version 0x02.
 
 Of the cases, only ``farpair`` (frames 18 to 29) and ``lambdastep`` (frames
