@@ -52,7 +52,7 @@ define stage
 	fi
 endef
 
-.PHONY: all test libs synth floorplan place pictures final-picture check-floorplan check-layout check-antenna check-cells check-scan check-xprop check-grid check-margin equivalence \
+.PHONY: all test libs synth floorplan place pictures final-picture check-floorplan check-utilization utilization-sized check-layout check-antenna check-cells check-scan check-xprop check-grid check-margin equivalence \
 	ci-flow signoff lanes lanes-one prove-fetch-par clean FORCE
 
 all: ci-flow
@@ -165,6 +165,20 @@ check-floorplan: $(FLOW)/place.stamp $(CHECKED)/finish.stamp
 	python3 scripts/check_floorplan.py --def $(CHECKED_FLOORPLAN) --geometry $(CHECKED_GEOMETRY)/geometry.json \
 	  --settings flow/settings.tcl --synchronizers $(CHECKED_PLACE)/synchronizers.tcl \
 	  --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF) $(if $(CHECKED_SPARES),--spares $(CHECKED_SPARES))
+
+# the starting utilization alone, cells with scan flip-flops and macros over the core, which the frozen outline
+# misses (signoff/pending); utilization-sized shows it passing for a core sized to the target
+START_UTILIZATION = python3 scripts/check_floorplan.py --start-utilization --def $(CHECKED_FLOORPLAN) \
+	  --settings flow/settings.tcl --synchronizers $(CHECKED_PLACE)/synchronizers.tcl \
+	  --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF)
+check-utilization: $(FLOW)/place.stamp $(CHECKED)/finish.stamp
+	$(START_UTILIZATION) --geometry $(CHECKED_GEOMETRY)/geometry.json
+
+utilization-sized: $(FLOW)/place.stamp $(CHECKED)/finish.stamp
+	mkdir -p $(CHECKED)/utilization_sized
+	python3 tests/unit/checks/sized_core.py $(CHECKED_GEOMETRY)/geometry.json $(CHECKED)/utilization_sized/geometry.json
+	$(START_UTILIZATION) --geometry $(CHECKED)/utilization_sized/geometry.json
+	@echo 'utilization sized: the check passes on a core sized for 0.66, as it should'
 
 LANES_TRIAL := 2 3 4
 lanes: $(FLOW)/libs.stamp

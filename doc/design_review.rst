@@ -106,7 +106,7 @@ table of their own below.
        0.49 and 1.01 rejected and flagged with the old value in use.
    * - R9
      - The outline was sized from 1.9 mm2 of cells without scan flip-flops
-       and scaling stages. About 2.3 mm2 gives 73% utilization, and two
+       and scaling stages, where about 2.3 mm2 were to come, and two
        220 um channels carry about 850 crossing wires at three lanes (77% of
        their tracks) and 114% at four.
      - serious
@@ -116,8 +116,11 @@ table of their own below.
        2,596.80 x 1,855.98 um (4.82 mm2) in a die of 2,657.28 x
        1,878.66 um, and the two stacks of P1 took the place of the bank map
        that kept crossbar traffic within a logic band.
-     - ``scripts/check_floorplan.py`` in CI (utilization and aspect ratio),
-       0.659 and 1.40 to 1 in the *Second sign-off*. Placement and global
+     - ``scripts/check_floorplan.py`` in CI (core sizing and aspect ratio),
+       0.659 of the core beside the macros and 1.40 to 1 in the *Second
+       sign-off*. Utilization, all instances over the core, starts at 78.7%
+       against the 66% asked (``make check-utilization``, listed in
+       ``signoff/pending``). Placement and global
        route records in ``runs/`` (*Floorplan*, *Second layout*).
    * - R10
      - A row-order reduction is a chain of 16 dependent adds, so the gain
@@ -258,7 +261,8 @@ table of their own below.
        none on its nets.
    * - L1
      - Review of the release 1.2 plan. The floorplan sizes the core from the
-       netlist's cell area at 66% and places pins from the die that follows.
+       netlist's cell area over 0.66 plus the macros, and places pins from the
+       die that follows.
        The gated netlist has another area, so a rerun gives another die: the
        frozen outline, pins and pin order fail, and a larger die also fails
        ``die_area_um2``, which has 74 um2 to spare.

@@ -284,9 +284,10 @@ hard macro for IHP SG13G2.
        corner the SPEF and the Liberty models of both modes, with the
        approved-cell report (*Integration notes*, section Hand-off views)
 
-The outline follows from the netlist of the frozen RTL, at a starting
-utilization of 66% of the cells with scan flip-flops beside the macros, and is
-fixed. A later change of the RTL needs a reason from a report, a review
+The outline follows from the netlist of the frozen RTL and is fixed. Its core
+is that netlist's cell area with scan flip-flops over 0.66 plus the macros, so
+utilization starts at 78.7%, not at the 66% asked (*Dereverberator
+specification*, section Floorplan). A later change of the RTL needs a reason from a report, a review
 finding or a failing test, and is made as an ECO on the frozen design.
 
 Sign-off

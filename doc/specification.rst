@@ -484,11 +484,18 @@ interface*, sections Registers and Requests that meet.
 Floorplan
 =========
 
-The outline is a rectangle 1.4 times as wide as tall. Its standard-cell area
-is the cell area of the synthesized netlist with every flip-flop counted at its
-scan twin (``sdfrbpq_1`` 63.5 um2 against ``dfrbpq_1`` 49 um2), placed at 66%
-utilization of the core area beside the macros. ``flow/floorplan.py``
-computes it from the netlist, and the outline is fixed at RTL freeze.
+The outline is a rectangle 1.4 times as wide as tall. ``flow/floorplan.py``
+sizes the core as the cell area of the synthesized netlist, with every
+flip-flop counted at its scan twin (``sdfrbpq_1`` 63.5 um2 against
+``dfrbpq_1`` 49 um2), divided by 0.66, plus the macro area. The outline is
+fixed at RTL freeze.
+
+Utilization is the area of all instances, macros included, over the core
+area, as the placer reports it. The requirements ask for a starting
+utilization of 66%, which would take a core of 5.74 mm2. The core sized as
+above starts at 78.7%, so the target is missed. The outline was frozen and
+signed off at that size, and the miss is listed in ``signoff/pending`` under
+``start-utilization``, which ``make check-utilization`` judges on its own.
 
 .. list-table:: Outline of the frozen netlist at two lanes (``make floorplan``)
    :header-rows: 1
@@ -504,6 +511,8 @@ computes it from the netlist, and the outline is fixed at RTL freeze.
      - 1.99 mm2
    * - core area, 1.99 / 0.66 + 1.80
      - 4.82 mm2
+   * - starting utilization, (1.99 + 1.80) / 4.82
+     - 78.7% (66% asked)
    * - core, width x height at 1.4 to 1
      - 2,596.8 x 1,856.0 um
    * - die, with 30.24 um west and east and 11.34 um north and south
@@ -777,7 +786,8 @@ is fixed:
    * - aspect ratio of the core
      - 1.40 to 1
    * - starting utilization
-     - 66% of the core beside the macros
+     - 78.7% against the 66% asked, 76.0% for the clock-gated netlist of
+       1.2 and 1.3
 
 A later change of the RTL needs a reason from a report, a review finding or a
 failing test, and is made as an ECO on the frozen design.

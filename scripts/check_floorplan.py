@@ -249,6 +249,8 @@ def main():
     parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--synchronizers", required=True)
     parser.add_argument("--spares", help="island plan of a layout with spare cells")
+    parser.add_argument("--start-utilization", action="store_true",
+                        help="judge only the starting utilization, which stands apart from the other items")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -272,17 +274,31 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_names = [n for n, c in design["components"].items() if c[0] == macro_master]
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in map(box_of, macro_names))
-    outline = geometry["scan_area"] / (core_area - geometry["macro_area"])
     target = float(settings["core_utilization"])
+
+    # utilization as the requirements and the placer count it: cells with scan flip-flops and macros over the core
+    if args.start_utilization:
+        start = (geometry["scan_area"] + geometry["macro_area"]) / core_area
+        detail = f"{start:.3f} for the netlist at RTL freeze"
+        current = start
+        if "frozen_from" in geometry:
+            current = (geometry["netlist_scan_area"] + geometry["macro_area"]) / core_area
+            detail += f", {current:.3f} for this netlist"
+        report.check("start utilization", max(start, current) <= target + 0.005,
+                     f"{detail}, in {core_area / 1e6:.2f} mm2 of core (limit {target})")
+        return 1 if report.failures else 0
+
+    # the sizing of flow/floorplan.py: scan cell area at core_utilization of the core beside the macros
+    sizing = geometry["scan_area"] / (core_area - geometry["macro_area"])
     if "frozen_from" in geometry:
         # a frozen outline was sized for an earlier netlist: that sizing holds, and this netlist has to fit it
         filled = geometry["netlist_scan_area"] / (core_area - geometry["macro_area"])
-        report.check("outline utilization", abs(outline - target) < 0.01 and filled <= target + 0.01,
-                     f"outline frozen from {geometry['frozen_from']}, sized at {outline:.3f} for its netlist "
-                     f"(target {target}); this netlist with scan flip-flops fills {filled:.3f}")
+        report.check("outline sizing", abs(sizing - target) < 0.01 and filled <= target + 0.01,
+                     f"outline frozen from {geometry['frozen_from']}, sized at {sizing:.3f} of the core beside the "
+                     f"macros for its netlist; this netlist with scan flip-flops fills {filled:.3f}")
     else:
-        report.check("outline utilization", abs(outline - target) < 0.01,
-                     f"{outline:.3f} of the area beside the macros for the netlist with scan flip-flops (target {target})")
+        report.check("outline sizing", abs(sizing - target) < 0.01,
+                     f"{sizing:.3f} of the core beside the macros for the netlist with scan flip-flops")
     width = core[2] - core[0]
     height = core[3] - core[1]
     aspect = float(settings["aspect_ratio"])
