@@ -387,9 +387,10 @@ reset, is loaded only while no transfer is open and is held from request to
 acknowledge. A reset of the registers themselves can therefore never mix old
 and new bits on the way to the core, which simulation would not show because
 it has no skew between bits. A transfer is started when the fabric reset ends,
-when the core reset ends, and after every register write that changes the
-configuration. A write made while a transfer is open starts another one once
-the open one closes.
+when the core reset ends, and after every write of ``CTRL``, every accepted
+write of ``LAMBDA`` or ``FLOOR`` and every write of ``BAND_RESET`` with a bit
+set, whether or not it changes a value. A write made while a transfer is open
+starts another one once the open one closes.
 
 The core keeps the last configuration it received and takes its snapshot at a
 frame start, so one frame always uses one configuration. Frame done, the frame
