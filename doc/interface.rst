@@ -264,9 +264,9 @@ was rejected).
    * - 0x000
      - ``ID``
      - RO
-     - 0xDE7B020\ *L*
-     - [31:16] 0xDE7B, [15:8] version 0x02, [7:4] 0, [3:0] ``LANES``
-       (0xDE7B0202 at two lanes)
+     - 0xDE7B030\ *L*
+     - [31:16] 0xDE7B, [15:8] version 0x03, [7:4] 0, [3:0] ``LANES``
+       (0xDE7B0302 at two lanes)
    * - 0x004
      - ``CTRL``
      - RW
@@ -368,7 +368,10 @@ Release 1.0 (``ID`` version 0x01) has no ``HOLD`` interrupt. Bit 2 of
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 there and ignores writes, and
 firmware learns of a held update only by reading ``STATUS.HOLD``, which shows
 the last frame done alone. Release 1.1 (version 0x02) adds the interrupt and
-changes nothing else at the ports or registers.
+changes nothing else at the ports or registers. Release 1.4 (version 0x03)
+changes the output values by the gain margin and the off-diagonal factor of
+the *Dereverberator specification*, section Algorithm, and the clearing of
+``BAND_RESET`` bits (see `Band reset`_).
 
 Band reset
 ----------
@@ -378,7 +381,13 @@ has no effect. The request is applied at the first frame start after the core
 has received it. That frame processes the band from ``P = p0 I`` and
 ``G = 0`` with its row hold flags clear. The bit reads 1 from the write until
 that frame is done. Requests for one band that reach the core before the same
-frame start are merged into one reset.
+frame start are merged into one reset. A request written after a frame has
+started that resets the same band applies at a later frame, and the bit reads
+1 until that later frame is done.
+
+Releases 1.0 to 1.3 (``ID`` version 0x01 and 0x02) clear the bit at the done
+of every frame that resets the band, so a newer request that waits for the
+following frame reads 0 from that done, although it is still applied.
 
 
 Configuration transfer

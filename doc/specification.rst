@@ -92,6 +92,12 @@ Algorithm
    * - diagonal floor ``D``
      - 2^-20
      - 0x35800000
+   * - gain margin ``g``
+     - 2^-8
+     - 0x3B800000
+   * - off-diagonal factor ``beta``
+     - 1 - 2^-12
+     - 0x3F7FF000
 
 P is the 16 x 16 Hermitian inverse correlation matrix of a band, stored as its
 upper triangle (i <= j). A read of element (i, j) with i > j returns
@@ -102,8 +108,9 @@ flags ``h_i`` and a reset-pending flag.
 Frames are counted from the core reset, and the first frame received after it
 is t = 0. A frame with a negative index is all zeros. At each frame start the
 core takes a snapshot of its configuration (``lambda``, ``floor``, the band
-reset bits), computes ``sinv = frecip(lambda)`` and sets the reset-pending flag
-of every band whose reset bit is set. Band b of frame t is then processed in
+reset bits), computes ``sinv = frecip(lambda)`` and
+``sinv_beta = fmul(sinv, beta)``, and sets the reset-pending flag of every band
+whose reset bit is set. Band b of frame t is then processed in
 this order, where every loop runs in increasing index order:
 
 1. ``x[4k + c]`` is channel c of band b in frame t-2-k, for k = 0 to 3 and
@@ -121,10 +128,13 @@ this order, where every loop runs in increasing index order:
 6. ``t_i = fadd(fmul(x[i].re, u_i.re), fmul(x[i].im, u_i.im))``.
 7. ``p_m = fadd(fadd(fadd(t_m, t_(m+4)), t_(m+8)), t_(m+12))`` for m = 0 to 3.
 8. ``rex = fmax(fadd(fadd(p_0, p_1), fadd(p_2, p_3)), +0)``.
-9. ``a = fadd(lamL, rex)`` and ``r = frecip(a)``.
+9. ``m = fmax(lamL, fmul(rex, g))``, ``a = fadd(m, rex)`` and
+   ``r = frecip(a)``. The product with ``g`` only lowers the exponent by 8,
+   and a result below 2^-126 is +0, so that ``m = lamL``.
 10. ``k_i = scale(u_i, r)``.
 11. ``G_d[j] = cadd(G_d[j], cmul(k_j, conj(e_d)))``.
-12. ``s_ij = sinv`` if ``h_i = 0`` and ``h_j = 0``, otherwise 1.0.
+12. ``s_ii = sinv`` if ``h_i = 0``, otherwise 1.0. For i != j,
+    ``s_ij = sinv_beta`` if ``h_i = 0`` and ``h_j = 0``, otherwise ``beta``.
 13. For every i <= j,
     ``v = scale(cadd(P(i, j), cmul((neg(k_i.re), neg(k_i.im)), conj(u_j))), s_ij)``.
     If i = j, then ``v = (fmax(v.re, D), +0)``. The result is stored.
@@ -143,29 +153,103 @@ State bounds
 ------------
 
 The state must stay finite, bounded and positive definite for every input,
-including full-scale input and a far pair held at zero for hours when the
-binaural link drops. Steps 2 to 14 keep these invariants on every update,
-and both the model and the testbench assert them:
+including full-scale input, a far pair held at zero for hours when the
+binaural link drops, and a steady tone in a band. Steps 2 to 14 keep these
+invariants on every update:
 
 * ``lamL > 0`` and ``a >= lamL``.
 * The modulus of every ``P(i, j)`` is at most C.
 * Every stored diagonal element is at least D.
+* P is positive definite.
+
+The model asserts all four on every update, positive definiteness by a float64
+Cholesky factorization of the stored P. An assertion in the gain path checks
+the first in every simulation of the RTL.
 
 While a group of channels is silent, the rows of P that belong to it are not
 excited and grow by ``1/lambda`` a frame. Once a row's diagonal reaches H its
-hold flag is set, and every element in that row and column is then updated with
-scale 1. This only adds a positive semidefinite term, so P stays positive
-definite, while the rows of the active channels keep forgetting with
-``lambda`` and keep tracking. The threshold is C/2 rather than ``lambda * C``
-because the forgetting factor can be lowered to 0.5 between two updates. An
-element below C/2 then grows to less than C. The flag clears when excitation
-returns and the diagonal falls below H.
+hold flag is set, and every element in that row and column is then updated
+with a scale of 1 on the diagonal and ``beta`` elsewhere. This only adds a
+positive semidefinite term, so P stays positive definite, while the rows of
+the active channels keep forgetting with ``lambda`` and keep tracking. The
+threshold is C/2 rather than ``lambda * C`` because the forgetting factor can
+be lowered to 0.5 between two updates. An element below C/2 then grows to less
+than C. The flag clears when excitation returns and the diagonal falls below
+H. At ``lambda = 0.5`` the rows of active channels can reach H as well, and
+are then held like the others. Because P is positive definite,
+``|P(i, j)|^2 <= P(i, i) P(j, j)``, so bounding the diagonal bounds every
+element.
 
-The floor D on the diagonal and the clamp of ``rex`` at zero cover rounding. A
-single large sample followed by silence can otherwise round a diagonal element
-to exactly zero (with ``lambda = 1`` and ``floor = 2^-60``, ``a`` rounds to
-0.25, ``k`` to 2 and the diagonal to ``1 - 2 * 0.5 = 0``), which freezes that
-tap until a band reset.
+Step 13 removes ``P x x^H P / a`` from P. With ``rho = x^H P x``, exact
+arithmetic gives ``x^H P' x = rho m / a`` before scaling. Step 9 makes
+``m >= g rex``, so the downdate removes at most ``1 / (1 + g)`` of P along x
+and lowers the smallest eigenvalue of P by at most the factor
+``(1 + g) / g = 257``. When ``lamL`` is far below ``rex`` (a loud past and a
+quiet present), the remainder ``lamL / a`` of the plain update can lie below
+the rounding error of the steps before it, and the margin keeps the remainder
+above that error. When the margin acts, ``a`` differs from ``lamL + rex`` by
+less than ``g`` in relative terms.
+
+The factor ``beta`` keeps P away from singular in every direction. Write
+``A = D_P^-1/2 P D_P^-1/2``, where ``D_P`` is the diagonal of P, so that A has a
+unit diagonal. Steps 12 and 13 store ``beta M + (1 - beta) diag(M)``, where M is
+the downdated P scaled as in step 12 without ``beta``, and the floor D only
+raises the diagonal. If M is positive semidefinite, the stored P therefore has
+``lambda_min(A) >= 1 - beta = 2^-12``, less 2^-20 for the rounding of the
+scale, whatever the input. Without this factor a direction that every update
+excites (a steady tone, or a constant input in a band) shrinks towards
+``lamL (1 - lambda) / |x|^2`` while the other directions grow by ``1/lambda``,
+and P loses positive definiteness by rounding once its condition number
+passes about 2^24. At ``lambda`` of about 0.998 this happens after about two
+seconds of a steady tone at -14 dBFS. The factor acts on every update and
+weighs about an eighth of the forgetting at ``lambda = 0.998``.
+
+The choice of ``g`` and ``beta`` rests on this FP32 error bound along x, with
+unit roundoff ``u = 2^-24``, ``n = 16``, ``chi = |x|^T |P| |x|`` (element
+moduli) and ``delta = sum_i P(i, i) |x_i|^2``. Each element of u takes 17
+roundings (two in the product and 15 in the sum), each ``t_i`` two and the
+reduction four, so ``|x^H (u - P x)| <= 24 u chi`` and
+``|rex - rho| <= 30 u chi`` to first order. The error of u enters ``x^H P' x``
+twice through ``|x^H u|^2 / a`` and that of ``rex`` once through ``a``, which
+gives ``78 u chi``. ``a``, ``r`` and ``k`` add ``3 u rho``, and the three
+roundings per element of step 13 add at most ``6 u n delta``, using
+``|u_i|^2 <= P(i, i) rho``. Since ``chi <= n delta`` and ``rho <= n delta``,
+steps 4 to 13 change ``x^H P' x`` by at most about
+``87 u n delta = 2^-13.5 delta``. The margin leaves ``rho g / (1 + g)``, so
+positive definiteness along x follows whenever
+``rho / delta > 2^-13.5 (1 + g) / g``, which is 2^-5.5 for ``g = 2^-8``. The
+factor ``beta`` guarantees only ``rho / delta >= lambda_min(A) >= 2^-12``.
+
+Between 2^-12 and 2^-5.5 the bound does not close, and the choice rests on
+measured errors. Over the steady-tone and constant-input runs of the model's
+tests, where ``rho / delta`` reaches its smallest values, the error of steps 4
+to 13 along x was at most 2^-11.2 of ``rho``, a ninth of the margin. With
+``g = 2^-6`` and ``1 - beta = 2^-14`` the headroom is the same, but the margin
+acts about six times as often after a reset. With ``g = 2^-8`` and
+``1 - beta = 2^-14`` the error reached 0.43 of the margin.
+
+Positive definiteness in the directions other than x is not proven. After the
+downdate the smallest eigenvalue of A is at least ``2^-12 g / (1 + g)``, about
+2^-20, while the rounding of step 13 can move it by up to about 2^-17 in the
+worst case. It rests on these searches (``model/test_model.py``, full size with
+``MODEL_SEARCH=full``), in which every update was checked with the model's
+assertion:
+
+* 200 sequences of 300 frames at each of ``lambda`` 0.5, 0.9375 and 0.998
+  with ``floor`` 2^-60, and at 0.5 and 0.9375 with ``floor`` at reset, and 100
+  sequences of 1,000 frames at the reset values. Every frame of a sequence is
+  silent, full scale, small (within 64 LSB) or near -12 dBFS, with single
+  channels zero at random.
+* Steady tones and constant inputs in one band, on all channels or on the rear
+  pair only, for up to 12,000 frames at ``lambda`` 0.5, 0.9375, 0.998 and 1.0.
+
+No bound was broken, and the smallest Cholesky pivot ratio was 5.8e-4, at
+``lambda`` 0.5 and ``floor`` 2^-60.
+
+The floor D and the clamp of ``rex`` at zero remain. The margin keeps a
+diagonal element from rounding to zero in one update, but repeated
+excitation of one row at ``lambda = 1`` can still take it below D. The clamp
+covers ``rex`` rounding below zero when ``rho`` is far below ``chi``.
 
 
 Units and pipeline
@@ -196,8 +280,9 @@ Units and pipeline
      - ``x``, ``y``, ``e``, ``lamL`` and ``u``, double-buffered by band
        parity, and ``k``. Flip-flops, because the approved list has no latch.
    * - ``gain_unit``
-     - Two multipliers and an adder of its own for ``rex``, then the
-       reciprocal, then a registered broadcast of ``r`` to every lane.
+     - Two multipliers and an adder of its own for ``rex`` and ``a``, then
+       the reciprocal, then a registered broadcast of ``r`` to every lane.
+       Once a frame one multiplier also forms ``sinv_beta``.
    * - ``fp_recip``
      - FP32 reciprocal by digit recurrence, two quotient bits a cycle, about
        15 cycles. Also gives ``sinv`` once a frame.
@@ -238,7 +323,8 @@ passes it through these stages, counted from the cycle c in which it enters:
      - an adder pair adds the term to the running sum, or to the preload
        operand for the first term of a sum
    * - c+9 to c+12
-     - a multiplier pair scales the sum by ``sinv``, 1 or ``r``
+     - a multiplier pair scales the sum by ``sinv``, ``sinv_beta``, 1,
+       ``beta`` or ``r``
    * - c+12 to c+13
      - the diagonal clamp (``fmax`` with D, imaginary part +0) and the output
        register
@@ -397,6 +483,20 @@ frame start, so one frame always uses one configuration. Frame done, the frame
 count, the hold summary and the error events go back to the fabric by a second
 handshake of the same kind. Events that occur while it is open are collected
 and sent with the next one.
+
+Band reset requests need both handshakes. Every configuration transfer carries
+a two-bit number, one more than the last, and the core returns the number of
+the last transfer it has taken with each status. Each status also carries the
+bands that the finished frames applied and the bands for which the core still
+holds a request (waiting for a frame start, or taken by a frame that is not
+yet done). The fabric keeps the band bits of every transfer sent since the
+last status that had seen all of them. A frame done clears a ``BAND_RESET``
+bit only where the band was applied, is not held by the core, is not waiting
+to be sent, and is not in a transfer that the status has not seen. A status
+loaded before the core took a transfer thus never clears that transfer's
+bands. The number could repeat only if a status took longer to cross than
+three whole configuration transfers, and a status crosses in at most 4
+``fabric_clk`` periods.
 
 Each phase of a handshake crosses a two-stage synchronizer, which takes at most
 three periods of the receiving clock. A configuration transfer is acknowledged
@@ -995,3 +1095,49 @@ A spare flip-flop on ``core_clk`` must not take a ``fabric_clk`` bit, and one
 behind the band gate must not take a register that clocks while the core is
 idle: the two islands beside the register slave are on ``fabric_clk``, and the
 leaf list shows which core islands are free-running.
+
+Release 1.4
+===========
+
+Release 1.4 repairs two faults of the function of 1.1, which 1.2 and 1.3 lay
+out, and changes nothing else at the ports: ``ID`` version 0x03
+(0xDE7B0302).
+
+* State bounds. The gain margin ``g`` of step 9 and the off-diagonal factor
+  ``beta`` of steps 12 and 13 keep P positive definite and within its bounds
+  (see `State bounds`_). On the test vectors at the reset values the
+  outputs differ from those of 1.1 by a few LSB (64 at most, on loud input
+  near full scale), and by up to 2,347 LSB at ``lambda`` 0.5 and 0.75, where
+  the update of 1.1 came close to losing positive definiteness.
+* Band reset status. A frame done clears a ``BAND_RESET`` bit only where no
+  newer request for the band waits unsent, in a transfer that the status has
+  not seen, or in the core (see `Crossings`_). Before, it cleared the bit of
+  every band that the frame applied.
+
+The RTL and testbench of 1.0 stay in ``rtl/`` and ``tb/`` and the patches of
+1.1 in ``eco/``. The repair is kept as two further patches in ``fix/``, which
+the build applies to a copy after those of 1.1, and its test vectors are in
+``tests/cases_fix/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Part of the change
+     - Hardware
+   * - ``m = fmax(lamL, fmul(rex, g))`` before the adder of ``a``
+     - an exponent decrement and a 31-bit compare in ``gain_unit``
+   * - ``sinv_beta`` once a frame
+     - one multiplier of the gain path, 32 flip-flops
+   * - scale operand ``beta`` or ``sinv_beta`` off the diagonal
+     - a flag from ``band_sequencer`` and a wider operand multiplexer
+   * - held requests and the transfer number in the status transfer
+     - 34 flip-flops in the transfer register, two in the core
+   * - transfer number and the band bits not yet seen by a status
+     - 34 flip-flops in ``ahb_regs``, two bits more in the transfer register
+
+The change reaches the datapath and adds 108 flip-flops and about 1,070
+cells, more than the spare cells of 1.3 hold, so 1.4 is a new layout rather
+than a metal-only change: the repaired RTL is synthesized with the clock gates
+of 1.2 and placed and routed anew with the spare islands of 1.3, in the same
+die, core, rows, pins, pin order, memory places and power grid.

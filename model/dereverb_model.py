@@ -8,6 +8,8 @@ import struct
 from collections import deque
 from dataclasses import dataclass
 
+import numpy
+
 from fp32 import (ONE, ZERO, b2f, cadd, cmul, conj, f32_to_q15, fadd, fmax, fmul, frecip, neg,
                   q15_to_f32, scale)
 
@@ -24,6 +26,8 @@ HALF = 0x3F000000
 LIMIT = 2.0 ** 20
 HOLD_THRESHOLD = 0x49000000  # 2^19
 DIAGONAL_FLOOR = 0x35800000  # 2^-20
+GAIN_MARGIN = 0x3B800000  # 2^-8
+OFF_DIAGONAL_FACTOR = 0x3F7FF000  # 1 - 2^-12
 
 DEFAULT_LAMBDA = 0x3F7F7CEE
 DEFAULT_FLOOR = 0x35800000
@@ -78,12 +82,33 @@ def full_matrix(p):
     return matrix
 
 
-def cholesky_margin(p):
+ROWS = numpy.array([i for i, j in UPPER])
+COLUMNS = numpy.array([j for i, j in UPPER])
+
+
+def cholesky_margin(p, values=None):
     """Smallest pivot of a float64 Cholesky factorization, relative to its diagonal element.
 
     1.0 for a diagonal matrix, towards 0 as P nears singular, and <= 0 once it is not
-    positive definite.
+    positive definite. values may give P already unpacked as floats (re, im, re, im, ...).
     """
+    if values is None:
+        values = _unpack_p(_pack_p(*(part for v in p for part in v)))
+    parts = numpy.array(values)
+    upper = parts[0::2] + 1j * parts[1::2]
+    matrix = numpy.empty((TAPS, TAPS), complex)
+    matrix[COLUMNS, ROWS] = upper.conjugate()
+    matrix[ROWS, COLUMNS] = upper
+    try:
+        factor = numpy.linalg.cholesky(matrix)
+    except numpy.linalg.LinAlgError:
+        return _cholesky_margin_exact(p)
+    margin = float(numpy.min(factor.diagonal().real ** 2 / matrix.diagonal().real))
+    return min(margin, 1.0) if margin > 0.0 else _cholesky_margin_exact(p)
+
+
+def _cholesky_margin_exact(p):
+    # first non-positive pivot in plain Python, for the report of an indefinite P
     a = full_matrix(p)
     factor = [[0j] * TAPS for _ in range(TAPS)]
     margin = 1.0
@@ -109,16 +134,17 @@ def element(p, i, j):
 def row_scaling_errors(band, trace, sinv):
     """Off-diagonal elements of the last update that took the wrong scale factor.
 
-    The factor is sinv where neither row was held and 1.0 otherwise.
+    The factor is sinv * beta where neither row was held and beta otherwise.
     """
     hold = trace["hold_used"]
     k, u = trace["k"], trace["u"]
+    sinv_beta = fmul(sinv, OFF_DIAGONAL_FACTOR)
     errors = []
     for (i, j), stored in zip(UPPER, band.p):
         if i == j:
             continue
         v = cadd(element(trace["p_before"], i, j), cmul((neg(k[i][0]), neg(k[i][1])), conj(u[j])))
-        if stored != scale(v, ONE if hold[i] or hold[j] else sinv):
+        if stored != scale(v, OFF_DIAGONAL_FACTOR if hold[i] or hold[j] else sinv_beta):
             errors.append((i, j))
     return errors
 
@@ -126,7 +152,7 @@ def row_scaling_errors(band, trace, sinv):
 class Band:
     """State of one band and its update."""
 
-    __slots__ = ("p", "g", "hold", "pending", "largest", "margin")
+    __slots__ = ("p", "g", "hold", "pending", "largest", "margin", "cholesky", "widened")
 
     def __init__(self):
         self.reset()
@@ -138,6 +164,8 @@ class Band:
         self.pending = True
         self.largest = 0.0
         self.margin = math.inf
+        self.cholesky = 1.0
+        self.widened = False
 
     @property
     def hold_mask(self):
@@ -182,7 +210,8 @@ class Band:
         partial = [fadd(fadd(fadd(terms[m], terms[m + 4]), terms[m + 8]), terms[m + 12])
                    for m in range(4)]
         rex = fmax(fadd(fadd(partial[0], partial[1]), fadd(partial[2], partial[3])), ZERO)
-        a = fadd(lam_l, rex)
+        m = fmax(lam_l, fmul(rex, GAIN_MARGIN))
+        a = fadd(m, rex)
         r = frecip(a)
         k = [scale(ui, r) for ui in u]
 
@@ -190,15 +219,17 @@ class Band:
         g_new = tuple(tuple(cadd(tap, cmul(kj, conj(e[d]))) for tap, kj in zip(g[d], k))
                       for d in range(OUTPUTS))
 
-        # inverse correlation, scaled by sinv only where neither row is held
+        # inverse correlation, scaled by sinv only where neither row is held, off the diagonal also by beta
         minus_k = [(neg(re), neg(im)) for re, im in k]
         u_conj = [conj(uj) for uj in u]
+        sinv_beta = fmul(sinv, OFF_DIAGONAL_FACTOR)
         p_new = []
         for (i, j), stored in zip(UPPER, p):
             v = cadd(stored, cmul(minus_k[i], u_conj[j]))
-            v = scale(v, ONE if hold[i] or hold[j] else sinv)
             if i == j:
-                v = (fmax(v[0], DIAGONAL_FLOOR), ZERO)
+                v = (fmax(fmul(v[0], ONE if hold[i] else sinv), DIAGONAL_FLOOR), ZERO)
+            else:
+                v = scale(v, OFF_DIAGONAL_FACTOR if hold[i] or hold[j] else sinv_beta)
             p_new.append(v)
         p_new = tuple(p_new)
         hold_new = tuple(p_new[slot][0] >= HOLD_THRESHOLD for slot in DIAGONAL)
@@ -208,8 +239,9 @@ class Band:
         z = (scale(e[0], w), scale(e[1], w))
 
         self._check(a, lam_l, p_new)
+        self.widened = m != lam_l
         if trace is not None:
-            trace.update(lam_l=lam_l, rex=rex, a=a, r=r, u=u, e=e, k=k, w=w,
+            trace.update(lam_l=lam_l, rex=rex, m=m, a=a, r=r, u=u, e=e, k=k, w=w,
                          hold_used=hold, p_before=p, g_before=g)
 
         self.p, self.g, self.hold, self.pending = p_new, g_new, hold_new, False
@@ -234,8 +266,12 @@ class Band:
         for i, slot in enumerate(DIAGONAL):
             if not values[2 * slot] >= floor:
                 raise ModelCheckError("P[%d][%d] = %r is below D" % (i, i, values[2 * slot]))
+        cholesky = cholesky_margin(p_new, values)
+        if not cholesky > 0.0:
+            raise ModelCheckError("P is not positive definite, Cholesky pivot ratio %r" % cholesky)
         self.largest = largest
         self.margin = a_value / lam_l_value
+        self.cholesky = cholesky
 
 
 @dataclass
@@ -245,6 +281,7 @@ class FrameReport:
     largest: float
     margin: float
     cholesky: float = None
+    widened: int = 0
 
     @property
     def held_bands(self):
@@ -301,14 +338,15 @@ class Dereverb:
             words += [complex_to_sample(z0), complex_to_sample(z1)]
             self.z += [z0, z1]
             if self.cholesky:
-                cholesky = min(cholesky, cholesky_margin(band.p))
+                cholesky = min(cholesky, band.cholesky)
 
         self.reports.append(FrameReport(
             index=self.frame_index,
             hold_masks=[band.hold_mask for band in self.bands],
             largest=max(band.largest for band in self.bands),
             margin=min(band.margin for band in self.bands),
-            cholesky=cholesky))
+            cholesky=cholesky,
+            widened=sum(1 for band in self.bands if band.widened)))
         self.frame_index += 1
         return words
 

@@ -14,10 +14,18 @@ sys.path.insert(0, HERE)
 import dereverb_model as dm  # noqa: E402
 from fp32 import ONE, ZERO, b2f, f2b, fmul, frecip  # noqa: E402
 
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "tests"))
+import gen_cases  # noqa: E402
+
 LAMBDA_HALF = 0x3F000000
 LAMBDA_THREE_QUARTERS = 0x3F400000
 LAMBDA_ONE = 0x3F800000
+LAMBDA_FIFTEEN_SIXTEENTHS = 0x3F700000
 FLOOR_SMALLEST = 0x21800000
+
+# full size: MODEL_SEARCH=full in the environment, or --full on the command line
+FULL_SEARCH = os.environ.get("MODEL_SEARCH") == "full"
+SEARCH_JOBS = max(1, min(4, int(os.environ.get("MODEL_SEARCH_JOBS", "1"))))
 
 
 def value(z):
@@ -78,14 +86,18 @@ def reference_update(state, x, y, lam, floor):
     y = [value(v) for v in y]
     weight = max(0.5 * (abs(y[0]) ** 2 + abs(y[1]) ** 2), floor)
     u = [sum(p[i][j] * x[j] for j in range(dm.TAPS)) for i in range(dm.TAPS)]
-    a = lam * weight + max(sum((x[i].conjugate() * u[i]).real for i in range(dm.TAPS)), 0.0)
+    rex = max(sum((x[i].conjugate() * u[i]).real for i in range(dm.TAPS)), 0.0)
+    a = max(lam * weight, rex * b2f(dm.GAIN_MARGIN)) + rex
     k = [ui / a for ui in u]
     e = [y[d] - sum(g[d][j].conjugate() * x[j] for j in range(dm.TAPS)) for d in range(2)]
     for d in range(2):
         g[d] = [g[d][j] + k[j] * e[d].conjugate() for j in range(dm.TAPS)]
+    # the FP32 scale factors themselves, so that their rounding does not drift the off-diagonal part
+    sinv = frecip(f2b(lam))
+    scales = (b2f(fmul(sinv, dm.OFF_DIAGONAL_FACTOR)), b2f(sinv))
     for i in range(dm.TAPS):
         for j in range(dm.TAPS):
-            p[i][j] = (p[i][j] - k[i] * u[j].conjugate()) / lam
+            p[i][j] = (p[i][j] - k[i] * u[j].conjugate()) * scales[i == j]
     return [lam * weight / a * e[d] for d in range(2)]
 
 
@@ -124,6 +136,7 @@ def test_against_float64():
         if step >= 50:
             residual += abs(value(z[1])) ** 2
             predicted += abs(value(y1)) ** 2
+    print("  worst relative output error %.3g" % worst)
     assert worst < 1e-4, worst
     assert residual < 1e-2 * predicted, residual / predicted
     p64, g64 = state
@@ -141,11 +154,17 @@ def test_history_order():
     impulse = [0] * dm.FRAME_BEATS
     impulse[dm.CHANNELS * band_index + channel] = 0x4000
     silence = [0] * dm.FRAME_BEATS
+    reduced_value = None
     for t in range(7):
         model.process_frame(impulse if t == 0 else silence, LAMBDA_ONE, FLOOR_SMALLEST)
-        floored = {dm.CHANNELS * k + channel for k in range(max(0, min(t - 1, dm.DELAYS)))}
+        reduced = {dm.CHANNELS * k + channel for k in range(max(0, min(t - 1, dm.DELAYS)))}
+        if reduced and reduced_value is None:
+            # the gain margin g leaves g / (1 + g) of the excited diagonal
+            reduced_value = model.bands[band_index].diagonal()[channel]
+            margin = b2f(dm.GAIN_MARGIN)
+            assert abs(b2f(reduced_value) / (margin / (1.0 + margin)) - 1.0) < 0.02, b2f(reduced_value)
         for b, band in enumerate(model.bands):
-            expected = [dm.DIAGONAL_FLOOR if b == band_index and i in floored else ONE for i in range(dm.TAPS)]
+            expected = [reduced_value if b == band_index and i in reduced else ONE for i in range(dm.TAPS)]
             assert band.diagonal() == expected, (t, b)
 
 
@@ -252,29 +271,33 @@ def run_far_silent(lam, limit, seed=3):
     raise AssertionError("far rows not held after %d updates" % limit)
 
 
-def check_far_hold(lam, limit, after):
+def check_far_hold(lam, limit, after, near_free=True):
     band, signal, steps, _ = run_far_silent(lam, limit)
     sinv = frecip(lam)
+    near_held = 0
     for _ in range(after):
         trace = {}
         band.update(*signal.step(), lam, dm.DEFAULT_FLOOR, sinv, trace)
         assert all(trace["hold_used"][i] for i in dm.FAR_ROWS)
-        assert not any(band.hold[i] for i in dm.NEAR_ROWS)
+        near_held += sum(band.hold[i] for i in dm.NEAR_ROWS)
+        assert not (near_free and near_held)
         assert not dm.row_scaling_errors(band, trace, sinv)
     near = max(b2f(band.p[dm.DIAGONAL[i]][0]) for i in dm.NEAR_ROWS)
-    return steps, near
+    return steps, near, near_held
 
 
 def test_far_hold_fast():
-    steps, near = check_far_hold(LAMBDA_HALF, 40, after=10)
+    # at 0.5 the near rows of this signal reach H in some updates, and the rule then holds them too
+    steps, near, near_held = check_far_hold(LAMBDA_HALF, 40, after=10, near_free=False)
     assert steps == 19, steps
-    print("  far rows held after %d updates at 0.5, largest near diagonal %.6g" % (steps, near))
+    print("  far rows held after %d updates at 0.5, largest near diagonal %.6g, near rows held in %d row updates"
+          % (steps, near, near_held))
 
 
 def test_far_hold_long():
     # at 0.998 the far diagonal needs log(2^19) / log(1 / 0.998), about 6,580 updates
     started = time.time()
-    steps, near = check_far_hold(dm.DEFAULT_LAMBDA, 8000, after=20)
+    steps, near, _ = check_far_hold(dm.DEFAULT_LAMBDA, 8000, after=20)
     assert 6500 < steps < 6700, steps
     assert near < 1.0, near
     print("  far rows held after %d updates at 0.998, largest near diagonal %.6g (%.0f s)"
@@ -303,19 +326,195 @@ def test_lambda_step_near_threshold():
         print("  %d updates at 0.75: far diagonal %.6g, after the step %.6g" % (steady, before, far_diagonal(band)))
 
 
+def saturated(word):
+    return any(part in (0x7FFF, 0x8000) for part in (word & 0xFFFF, word >> 16))
+
+
+def test_wear():
+    # without the gain margin, rounding in the downdate of frame 4 leaves P indefinite and 1/lambda grows it
+    words = gen_cases.wear_words(random.Random(gen_cases.CASES["wear"][1]))
+    model = dm.Dereverb()
+    band = model.bands[0]
+    clipped = []
+    widened = 0
+    for t, frame in enumerate(words):
+        try:
+            out = model.process_frame(frame, LAMBDA_HALF, dm.DEFAULT_FLOOR)
+        except dm.ModelCheckError as error:
+            raise AssertionError("frame %d: %s" % (t, error))
+        margin = dm.cholesky_margin(band.p)
+        assert margin > 0.0, "frame %d: P of band 0 not positive definite (%g)" % (t, margin)
+        clipped += [t for word in out[:2] if saturated(word)]
+        widened += getattr(band, "widened", False)
+    assert not clipped, "saturated band 0 words in frames %s" % clipped
+    print("  band 0: gain margin in %d of %d updates, final Cholesky pivot ratio %.3g"
+          % (widened, len(words), dm.cholesky_margin(band.p)))
+
+
+FULL_SCALE_PARTS = (0x7FFF, 0x8000, 0x8001, 0x4000, 0xC000, 0x0000, 0x0001, 0xFFFF)
+
+
+def hostile_frame(rng):
+    """Channels 0 to 3 of one frame: silent, full scale, small or near -12 dBFS, with some channels zero."""
+    kind = rng.randrange(4)
+    words = []
+    for _ in range(dm.CHANNELS):
+        if kind == 0 or rng.random() < 0.25:
+            words.append(0)
+        elif kind == 1:
+            words.append(rng.choice(FULL_SCALE_PARTS) | rng.choice(FULL_SCALE_PARTS) << 16)
+        elif kind == 2:
+            words.append((rng.randint(-64, 64) & 0xFFFF) | (rng.randint(-64, 64) & 0xFFFF) << 16)
+        else:
+            radius = 8192.0 * (0.9 + 0.2 * rng.random())
+            phase = 2.0 * math.pi * rng.random()
+            re, im = round(radius * math.cos(phase)), round(radius * math.sin(phase))
+            words.append((re & 0xFFFF) | (im & 0xFFFF) << 16)
+    return words
+
+
+def check_update(band, trace):
+    """Every state bound of the last update, and positive definiteness; returns the failures and the pivot ratio."""
+    lam_l, a = b2f(trace["lam_l"]), b2f(trace["a"])
+    errors = []
+    if not lam_l > 0.0:
+        errors.append("lambda L = %r" % lam_l)
+    if not a >= lam_l:
+        errors.append("a = %r below lambda L = %r" % (a, lam_l))
+    for (i, j), (re, im) in zip(dm.UPPER, band.p):
+        value = complex(b2f(re), b2f(im))
+        if not abs(value) <= dm.LIMIT:
+            errors.append("|P[%d][%d]| = %r" % (i, j, abs(value)))
+        if i == j and not value.real >= b2f(dm.DIAGONAL_FLOOR):
+            errors.append("P[%d][%d] = %r below D" % (i, i, value.real))
+    margin = dm.cholesky_margin(band.p)
+    if not margin > 0.0:
+        errors.append("Cholesky pivot ratio %r" % margin)
+    return errors, margin
+
+
+def run_sequence(job):
+    """One band driven by hostile frames; returns (failure or None, updates, margin updates, min pivot ratio)."""
+    seed, lam, floor, frames = job
+    rng = random.Random(seed)
+    band, sinv = dm.Band(), frecip(lam)
+    history = [[dm.COMPLEX_ZERO] * dm.CHANNELS] * dm.HISTORY_FRAMES
+    widened, lowest = 0, 1.0
+    for t in range(frames):
+        current = [dm.sample_to_complex(word) for word in hostile_frame(rng)]
+        history = history[1:] + [current]
+        x = [history[-3 - k][c] for k in range(dm.DELAYS) for c in range(dm.CHANNELS)]
+        trace = {}
+        try:
+            band.update(x, (current[0], current[1]), lam, floor, sinv, trace)
+        except dm.ModelCheckError as error:
+            return "seed %d frame %d: %s" % (seed, t, error), t + 1, widened, lowest
+        errors, margin = check_update(band, trace)
+        if errors:
+            return "seed %d frame %d: %s" % (seed, t, "; ".join(errors)), t + 1, widened, lowest
+        widened += trace.get("m", trace["lam_l"]) != trace["lam_l"]
+        lowest = min(lowest, margin)
+    return None, frames, widened, lowest
+
+
+SEARCH_CONFIGS = (
+    # lambda, floor, frames, sequences in the full and the default run
+    (LAMBDA_HALF, dm.DEFAULT_FLOOR, 300, 200, 4),
+    (LAMBDA_HALF, FLOOR_SMALLEST, 300, 200, 4),
+    (LAMBDA_FIFTEEN_SIXTEENTHS, dm.DEFAULT_FLOOR, 300, 200, 4),
+    (LAMBDA_FIFTEEN_SIXTEENTHS, FLOOR_SMALLEST, 300, 200, 4),
+    (dm.DEFAULT_LAMBDA, FLOOR_SMALLEST, 300, 200, 4),
+    (dm.DEFAULT_LAMBDA, dm.DEFAULT_FLOOR, 1000, 100, 1),
+)
+
+
+def search(jobs):
+    if SEARCH_JOBS > 1:
+        from multiprocessing import Pool
+        with Pool(SEARCH_JOBS) as pool:
+            return pool.map(run_sequence, jobs, chunksize=1)
+    return [run_sequence(job) for job in jobs]
+
+
+def test_random_sequences():
+    failures = []
+    for n, (lam, floor, frames, full, default) in enumerate(SEARCH_CONFIGS):
+        started = time.time()
+        count = full if FULL_SEARCH else default
+        jobs = [(1000 * n + seed, lam, floor, frames) for seed in range(count)]
+        results = search(jobs)
+        broken = [result[0] for result in results if result[0]]
+        failures += broken
+        print("  lambda %08x floor %08x: %d of %d sequences of %d frames broke a bound, gain margin in %d of %d "
+              "updates, min Cholesky pivot ratio %.3g (%.0f s)"
+              % (lam, floor, len(broken), count, frames, sum(r[2] for r in results), sum(r[1] for r in results),
+                 min(r[3] for r in results), time.time() - started))
+        for line in broken[:3]:
+            print("    " + line)
+    assert not failures, "%d sequences broke a bound, first %s" % (len(failures), failures[0])
+
+
+def tone_frames(omega, gains, frames):
+    """A steady tone in band 0 with a fixed gain and phase per channel, as 4 words a frame."""
+    result = []
+    for t in range(frames):
+        rotation = cmath.exp(1j * omega * t)
+        result.append([gen_cases.pack(gain * rotation) for gain in gains])
+    return result
+
+
+STEADY_INPUTS = (
+    # lambda, floor, channel gains, tone frequency in radians a frame, frames in the default and the full run
+    (dm.DEFAULT_LAMBDA, dm.DEFAULT_FLOOR, (0, 0, 0.5 + 0.5j, 0.5 + 0.5j), 0.0, 150, 2000),
+    (LAMBDA_HALF, FLOOR_SMALLEST, (0, 0, 0.3 + 0.1j, -0.2 + 0.2j), 0.3, 150, 3000),
+    (dm.DEFAULT_LAMBDA, dm.DEFAULT_FLOOR, (0.2, 0.12 + 0.05j, -0.1 + 0.1j, 0.05 - 0.08j), 0.3, 0, 9000),
+)
+
+
+def test_steady_excitation():
+    # a direction excited on every update drives the condition number of P up until rounding breaks it
+    failures = []
+    for lam, floor, gains, omega, default, full in STEADY_INPUTS:
+        frames = full if FULL_SEARCH else default
+        if not frames:
+            continue
+        band, sinv = dm.Band(), frecip(lam)
+        history = [[dm.COMPLEX_ZERO] * dm.CHANNELS] * dm.HISTORY_FRAMES
+        lowest, failure = 1.0, None
+        for t, words in enumerate(tone_frames(omega, gains, frames)):
+            current = [dm.sample_to_complex(word) for word in words]
+            history = history[1:] + [current]
+            x = [history[-3 - k][c] for k in range(dm.DELAYS) for c in range(dm.CHANNELS)]
+            trace = {}
+            try:
+                band.update(x, (current[0], current[1]), lam, floor, sinv, trace)
+                errors, margin = check_update(band, trace)
+            except dm.ModelCheckError as error:
+                errors = [str(error)]
+            if errors:
+                failure = "lambda %08x floor %08x tone %g: frame %d: %s" % (lam, floor, omega, t, "; ".join(errors))
+                break
+            lowest = min(lowest, margin)
+        print("  lambda %08x floor %08x tone %g, %d frames: %s" % (
+            lam, floor, omega, frames, failure or "min Cholesky pivot ratio %.3g" % lowest))
+        if failure:
+            failures.append(failure)
+    assert not failures, failures
+
+
 def test_cases_current():
-    sys.path.insert(0, os.path.join(os.path.dirname(HERE), "tests"))
-    import gen_cases
     for name in ("stalls", "framing", "regs", "singular"):
         _, text, _ = gen_cases.run_case(name)
         for file_name, content in text.items():
-            with open(os.path.join(os.path.dirname(HERE), "tests", "cases", name, file_name)) as handle:
+            with open(os.path.join(os.path.dirname(HERE), "tests", "cases_fix", name, file_name)) as handle:
                 assert handle.read() == content, (name, file_name)
 
 
 def main():
+    global FULL_SEARCH
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_") and callable(test)]
-    selected = sys.argv[1:]
+    selected = [word for word in sys.argv[1:] if word != "--full"]
+    FULL_SEARCH = FULL_SEARCH or "--full" in sys.argv[1:]
     passed = failed = 0
     for name, test in tests:
         if selected and not any(word in name for word in selected):

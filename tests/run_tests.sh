@@ -25,7 +25,9 @@ run cases python3 tests/gen_cases.py --check
 run schedule python3 scripts/gen_schedule.py --out build/tests/schedule_pkg.sv
 run schedule_current cmp rtl/schedule_pkg.sv build/tests/schedule_pkg.sv
 run fp_units make -C tests/unit/fp
-run core make -C tests/unit/core all
+# the core against the model, on the RTL of the current release (the patched copy of fix/)
+run fix_copy python3 scripts/patched_copy.py --out build/tests/fix_src eco/rtl.patch eco/tb.patch fix/rtl.patch fix/tb.patch
+run core make -C tests/unit/core all RTL_DIR=$PWD/build/tests/fix_src/rtl
 run periphery tests/unit/periph/run.sh
 run layout_check tests/unit/checks/run.sh
 run synth_gating_sdc tests/sdc/run.sh

@@ -1,4 +1,5 @@
 # core testbench: make [LANES=3] [STALL=1] [CASE=mixed] [FRAMES=8] [SEED=1] [RESET=frame] [PKG=schedule package] [TAG=build suffix]
+# [RTL_DIR=folder of the RTL, rtl/ or a patched copy]
 ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/core_unit
 LANES  ?= 3
@@ -8,9 +9,10 @@ FRAMES ?= 8
 SEED   ?= 1
 RESET  ?=
 SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-PKG    ?= $(ROOT)/rtl/schedule_pkg.sv
+RTL_DIR ?= $(ROOT)/rtl
+PKG    ?= $(RTL_DIR)/schedule_pkg.sv
 RTL    := $(PKG) \
-          $(addprefix $(ROOT)/rtl/,fp_add.sv fp_mul.sv fp_max.sv fp_recip.sv mac_lane.sv sram_512x64.sv \
+          $(addprefix $(RTL_DIR)/,fp_add.sv fp_mul.sv fp_max.sv fp_recip.sv mac_lane.sv sram_512x64.sv \
             bank_xbar.sv vector_regs.sv gain_unit.sv power_weight.sv band_sequencer.sv band_core.sv)
 MODELS := $(SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 OBJ    := $(BUILD)/obj_l$(LANES)_s$(STALL)$(TAG)
