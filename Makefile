@@ -36,7 +36,7 @@ include tools/sim.mk
 # a name of its own and renames it over the old one only where it differs: no make reads a half-written command.
 MAKE_ID := $(shell echo $$PPID)
 define stage
-	$(shell mkdir -p $(dir $@))$(file >$@.command.$(MAKE_ID),$(2))
+	$(shell mkdir -p $(dir $@) $(FLOW))$(file >$@.command.$(MAKE_ID),$(2))
 	@if cmp -s $@.command.$(MAKE_ID) $@.command; then rm -f $@.command.$(MAKE_ID); \
 	  else mv -f $@.command.$(MAKE_ID) $@.command; fi
 	@hash=$$(cat $(1) $@.command | sha256sum | cut -d' ' -f1); \
@@ -197,6 +197,7 @@ include flow/check_views.mk
 include flow/hold_irq.mk
 include flow/lp.mk
 include flow/spare.mk
+include flow/fix.mk
 
 # the grid's currents from the sign-off IR run against the LEF's DC limits
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
@@ -215,18 +216,18 @@ check-margin: $(CHECKED)/finish.stamp
 	  MARGIN_PERCENT=$(MARGIN_PERCENT) MARGIN_REPORT=$(CHECKED)/margin/electrical.txt FINISHED=$(CHECKED)/finish/$(TOP) \
 	  $(call backend_command,flow/electrical_margin.tcl,$(CHECKED)/margin/margin.log)
 
-# The whole sign-off from a clean checkout: 1.0, the 1.1 ECO and the 1.2 layout are built, the sign-off command
-# runs on each in turn, and the own checks of the three layouts queue for the other parallel slots. The checks
-# that read sign-off's extraction follow its run.
+# The whole sign-off from a clean checkout: the layouts of 1.0, the 1.1 ECO, 1.2, 1.3 and 1.4 are built, the
+# sign-off command runs on each in turn, and the own checks of the layouts queue for the other parallel slots. The
+# checks that read sign-off's extraction follow its run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL := 3
 OWN_CHECKS := check-floorplan check-layout check-cells check-scan check-xprop check-antenna equivalence check-views
-.PHONY: signoff signoff-runs own-checks own-checks-hold own-checks-lp own-checks-spare
+.PHONY: signoff signoff-runs own-checks own-checks-hold own-checks-lp own-checks-spare own-checks-fix
 
 signoff: $(FLOW)/gds.stamp $(FLOW)/views.stamp $(HOLD)/gds.stamp $(HOLD)/views.stamp $(HOLD)/synth.stamp \
-	$(LP)/gds.stamp $(LP)/views.stamp $(SP)/gds.stamp $(SP)/views.stamp
+	$(LP)/gds.stamp $(LP)/views.stamp $(SP)/gds.stamp $(SP)/views.stamp $(FIX)/gds.stamp $(FIX)/views.stamp
 	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-runs own-checks own-checks-hold own-checks-lp \
-	  own-checks-spare
+	  own-checks-spare own-checks-fix
 
 signoff-runs:
 	signoff run signoff/dereverb.toml -j 8 --out $(BUILD)/signoff/dereverb $(SIGNOFF_FLAGS)
@@ -237,6 +238,8 @@ signoff-runs:
 	$(MAKE) --no-print-directory check-grid check-margin $(LP_CHECKED)
 	signoff run signoff/dereverb-spare.toml -j 8 --out $(BUILD)/signoff/dereverb-spare $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-grid check-margin $(SP_CHECKED)
+	signoff run signoff/dereverb-fix.toml -j 8 --out $(BUILD)/signoff/dereverb-fix $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-grid check-margin $(FIX_CHECKED)
 
 own-checks:
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
@@ -249,6 +252,9 @@ own-checks-lp:
 
 own-checks-spare:
 	$(MAKE) --no-print-directory $(OWN_CHECKS) spare-sce-off spare-flop-chained spare-island-off check-spare-plan $(SP_CHECKED)
+
+own-checks-fix:
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(FIX_CHECKED)
 
 clean:
 	rm -rf $(FLOW) $(APPROVED)

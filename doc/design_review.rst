@@ -419,7 +419,8 @@ of the release 1.3 plan, which puts spare cells into the base layers of the
      - The plan aimed CI at 45 minutes where the requirements aim at 30, and
        a fourth layout in CI would add about a third.
      - low
-     - CI builds 1.0, the 1.1 ECO and 1.3, which supersedes 1.2 there;
-       ``make signoff`` still builds and checks 1.2.
+     - CI builds 1.0, the 1.1 ECO and the newest layout (1.4), which
+       supersedes 1.2 and 1.3 there; ``make signoff`` still builds and checks
+       every release.
      - Record *Spare cells*, section CI: 2,372 s (40 minutes) on a clean
        clone, beside other runs, against the aim of 30.

@@ -82,15 +82,19 @@ spare-check-%: FORCE
 # The floorplan check seen to fail once on a bad input: the placed 1.3 layout with one island taken out, which
 # the count, the ties and the reach must all miss.
 SPARE_ISLAND_OFF := spare_40
-spare-island-off: $(SP)/place.stamp
-	mkdir -p $(SP)/island_off
-	python3 tests/spares/island_off.py $(SP)/place/$(TOP).def $(SPARE_ISLAND_OFF) $(SP)/island_off/$(TOP).def
-	if $(MAKE) --no-print-directory check-floorplan $(SP_CHECKED) CHECKED_FLOORPLAN=$(SP)/island_off/$(TOP).def \
-	    > $(SP)/island_off/check.log 2>&1; then \
-	  cat $(SP)/island_off/check.log; echo "island off: FAIL, the floorplan check passed without $(SPARE_ISLAND_OFF)"; exit 1; \
+define island_off_recipe
+	mkdir -p $(1)/island_off
+	python3 tests/spares/island_off.py $(1)/place/$(TOP).def $(SPARE_ISLAND_OFF) $(1)/island_off/$(TOP).def
+	if $(MAKE) --no-print-directory check-floorplan $(2) CHECKED_FLOORPLAN=$(1)/island_off/$(TOP).def \
+	    > $(1)/island_off/check.log 2>&1; then \
+	  cat $(1)/island_off/check.log; echo "island off: FAIL, the floorplan check passed without $(SPARE_ISLAND_OFF)"; exit 1; \
 	fi
-	grep 'FAIL' $(SP)/island_off/check.log
+	grep 'FAIL' $(1)/island_off/check.log
 	@echo 'island off: the floorplan check fails without $(SPARE_ISLAND_OFF), as it should'
+endef
+
+spare-island-off: $(SP)/place.stamp
+	$(call island_off_recipe,$(SP),$(SP_CHECKED))
 
 # the shift test seen to fail on the 1.3 netlist with one gate's test enable tied low
 spare-sce-off: $(SP)/finish.stamp
