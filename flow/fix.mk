@@ -1,8 +1,10 @@
 # Release 1.4: the 1.1 design with the repairs of fix/ (the gain margin and the band reset status), synthesized
-# with the clock gates of 1.2 and laid out anew with the spare islands of 1.3 in the frozen 1.1 outline.
+# with the clock gates of 1.2 and laid out anew with the spare islands of 1.3 in the frozen outline of 1.0 to 1.3.
 FIX := $(BUILD)/fix
 FIX_PATCHES := eco/rtl.patch eco/tb.patch fix/rtl.patch fix/tb.patch
 FIX_RTL = $(shell cat $(FIX)/src/sources.txt)
+# the outline of 1.0, which the ECO of 1.1 and the layouts of 1.2 and 1.3 keep
+FIX_START := $(FLOW)/finish/$(TOP).def
 
 .PHONY: fix-src fix-synth fix-floorplan fix-place fix-cts fix-route fix-eco fix-finish fix-gds fix-views fix-pictures \
 	fix-island-off fix-sce-off fix-clock-report
@@ -36,11 +38,11 @@ fix-synth-run: SDC_FUNC = $(SDC_GATING)
 fix-synth-run:
 	@$(call synth_gated_command,$(FIX)/synth)
 
-# the frozen outline read back from the 1.1 final DEF, as for 1.2 and 1.3
-$(FIX)/floorplan.stamp: $(FIX)/synth.stamp $(HOLD)/finish.stamp $(FLOW)/floorplan.stamp FORCE
-	$(call stage,$< $(FIX)/synth/$(TOP).v $(LP_START) $(FLOW)/floorplan/geometry.json flow/frozen_geometry.py \
+# the frozen outline read back from the 1.0 final DEF, so the 1.4 build needs no ECO layout of 1.1
+$(FIX)/floorplan.stamp: $(FIX)/synth.stamp $(FLOW)/finish.stamp $(FLOW)/floorplan.stamp FORCE
+	$(call stage,$< $(FIX)/synth/$(TOP).v $(FIX_START) $(FLOW)/floorplan/geometry.json flow/frozen_geometry.py \
 	    flow/clock_gate_scan.tcl $(FLOORPLAN_INPUTS),mkdir -p $(FIX)/floorplan \
-	  && python3 flow/frozen_geometry.py --def $(LP_START) --plan $(FLOW)/floorplan/geometry.json \
+	  && python3 flow/frozen_geometry.py --def $(FIX_START) --plan $(FLOW)/floorplan/geometry.json \
 	     --tcl $(FIX)/floorplan/geometry.tcl --json $(FIX)/floorplan/geometry.json --cells $(FIX)/synth/cells.json \
 	     | tee $(FIX)/floorplan/outline.txt \
 	  && NETLIST=$(FIX)/synth/$(TOP).v SDC=$(SDC_FUNC) GEOMETRY=$(FIX)/floorplan/geometry.tcl \

@@ -11,9 +11,9 @@ def = "$fix/finish/dereverb.def"
 gds = "$fix/gds/dereverb.gds"
 
 [frozen]
-start = "build/hold_irq/finish/dereverb.def"
+start = "build/flow/finish/dereverb.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.4 repairs the function of 1.3 and is a drop-in replacement: the die, core, pins and pin order of 1.1 to 1.3 stay, and the repaired netlist is placed anew around the same spare islands"
+reason = "release 1.4 repairs the function of 1.3 and is a drop-in replacement: the die, core, pins and pin order of 1.0 to 1.3 stay, and the repaired netlist is placed anew around the same spare islands"
 
 # the number of the configuration transfer, which the core takes with the rest of the configuration
 [[crossing]]
