@@ -378,7 +378,8 @@ def case_wear(rng):
     return frames, watch
 
 
-REREQUEST_MASKS = {2: 1 << 7, 3: 1 << 7, 5: 1 << 20, 6: 1 << 20 | 1 << 21}
+# frame 6 resets every band, so a done of frame 5 must leave the other 31 bits set
+REREQUEST_MASKS = {2: 1 << 7, 3: 1 << 7, 5: 1 << 20, 6: 0xFFFFFFFF}
 REREQUEST_EARLY = (3, 6)
 
 
