@@ -10,8 +10,9 @@ same die, core, rows, pins, pin order, memory places and grid, with 86
 islands of spare cells in its base layers, so that a later fix of a gate or
 two can be made in the metal layers alone (*Dereverberator specification*,
 section Release 1.3; record *Spare cells*). The RTL, registers, ``ID``
-(0xDE7B0202) and function are those of 1.1 and 1.2. Release 1.2 stays the
-current release until the release run of 1.3 has been made.
+(0xDE7B0202) and function are those of 1.1 and 1.2. Release 1.3 is the
+current release, signed off by its release run at commit ``8537fd5`` (record
+*Release 1.3 sign-off*).
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +53,13 @@ island, with one gate's test enable tied low and with one spare flip-flop on
 
 The kit's extra DRC rules, run once on the 1.3 layout through
 ``signoff/dereverb-spare-extra.toml`` in 6,764 s, gave no marker on 862
-rules. The release run of 1.3 has not been made yet.
+rules.
+
+``make signoff SIGNOFF_FLAGS=--release`` at the release commit ``8537fd5``
+gave ``SIGNOFF PASS`` for 1.0 (30 passed), 1.1, 1.2 and 1.3 (31 passed
+each), with the four final DEFs equal by content to those of their releases
+and every own check of the four layouts passing (record *Release 1.3
+sign-off*).
 
 Changes seen at integration
 ---------------------------
@@ -68,7 +75,6 @@ Changes seen at integration
 Open in 1.3
 -----------
 
-* The release run of 1.3.
 * The routing margin: 154 gcell edges over the adjusted capacity in the final
   global route, all with free tracks (1.2: 117). The third attempt, a higher
   placement density, did not bring it down, and it is not tried again.
@@ -87,7 +93,7 @@ flip-flops into 938 integrated clock gates (``sg13g2_slgcp_1``, test enable on
 ``scan_en``), the layout is placed and routed anew in the frozen outline,
 the clock tree is built through the gates with drive-2 buffers at its sink
 clusters, and the ECO stage times its rounds with the sign-off's capacitance
-factors (record *Power recovery*). Release 1.2 is the current release.
+factors (record *Power recovery*). Release 1.3 replaces it as the current release.
 
 .. list-table::
    :header-rows: 1

@@ -292,6 +292,15 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - 154 edges over adjusted capacity, all with free tracks
      - 0 (main 590 rules)
      - 27.568 mW
+   * - release 1.3
+     - *Release 1.3 sign-off*
+     - sign-off
+     - +0.405
+     - 0
+     - +0.171
+     - n/a
+     - 0 (main 590 rules; extra 862 rules in their own run)
+     - 27.568 mW
 
 The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
 the stacks-2 layouts in the outline computed from it (core 2,603.5 x
@@ -329,4 +338,6 @@ with 86 spare islands, the trials of how the spares are clocked, the third
 attempt at the routing margin, and the recorded sign-off run of
 ``signoff/dereverb-spare.toml`` (spare-5, which replaced the rows of spare-4
 in ``runs/signoff.csv``). Its overflow is that of the final global route, and
-its last column ``power_mw`` on the workload run.
+its last column ``power_mw`` on the workload run. The record *Release 1.3
+sign-off* holds the release run of all four configurations at the release
+commit ``8537fd5``.
