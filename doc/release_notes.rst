@@ -2,6 +2,76 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 repairs two faults of the function of 1.1, which 1.2 and 1.3 lay
+out, and is laid out once more in the same die, core, rows, pins, pin order,
+memory places and grid, with the clock gates of 1.2 and the spare islands of
+1.3 (*Dereverberator specification*, section Release 1.4; record *Release 1.4
+repairs*). ``ID`` reads 0xDE7B0302.
+
+* The RLS update keeps P positive definite and within its bounds for every
+  input that the model's searches tried: the term added to ``rex`` is at
+  least ``rex / 256``, and the off-diagonal elements of P are scaled by
+  ``1 - 2^-12`` on every update. The output values change accordingly, by a
+  few LSB at the reset configuration and by more at ``LAMBDA`` 0.5 and 0.75.
+* A ``BAND_RESET`` bit reads 1 until the frame that applies its latest
+  request is done, also where the band is requested again while an earlier
+  reset of it is being applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - RTL
+     - ``fix/rtl.patch`` after the patches of 1.1; 106,776 cells at
+       synthesis (1.2: 105,704), 108 flip-flops more
+   * - layout
+     - ``make fix-finish``, under ``build/fix``
+   * - sign-off configuration
+     - ``signoff/dereverb-fix.toml``, which includes the locked
+       ``signoff/dereverb-fix.limits.toml`` (the limits of 1.3)
+   * - testbench and vectors
+     - ``fix/tb.patch`` after that of 1.1, the vectors of ``tests/cases_fix``
+   * - hand-off views
+     - ``make fix-views``, in ``build/fix/views``
+
+Sign-off of 1.4
+---------------
+
+``signoff run signoff/dereverb-fix.toml --record`` at commit ``78a27f5`` gave
+``SIGNOFF FAIL dereverb-fix: 29 passed; failed: goals``: ``power_mw`` is
+28.37 against at most 28.0 (1.3: 27.57), with setup slack +0.395 ns and hold
+slack +0.168 ns. The 0.8 mW over 1.3 lie mostly in the clock trunks, which the
+tree builder made larger (record *Release 1.4 repairs*). Every other check and
+every own check of the 1.4 layout passed. Release 1.3 stays the current
+release.
+
+Changes seen at integration
+---------------------------
+
+* ``ID`` version 0x03. Output values differ from those of 1.1 to 1.3 as
+  above, and ``BAND_RESET`` bits stay set through a re-request.
+* The clock insertion delays change, since the tree is built anew
+  (*Integration notes*, section Release 1.4).
+* The Liberty models, SPEF, SDC, LEF and GDS are written anew from the 1.4
+  layout. The LEF's pins and outline are those of 1.0 to 1.3.
+
+Open in 1.4
+-----------
+
+* Positive definiteness of P in the directions other than the current input
+  vector rests on the model's searches, not on a proof (*Dereverberator
+  specification*, section State bounds).
+* The power goal: 28.37 mW against 28.0 (``signoff/pending``).
+* The routing margin: 131 gcell edges over the adjusted capacity in the final
+  global route, all with free tracks (1.3: 154).
+* The starting utilization, 76.2% for the netlist of 1.4 in the outline
+  frozen at 78.7% (``signoff/pending``).
+
 Release 1.3
 ===========
 

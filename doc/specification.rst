@@ -888,7 +888,7 @@ is fixed:
      - 1.40 to 1
    * - starting utilization
      - 78.7% against the 66% asked, 76.0% for the clock-gated netlist of
-       1.2 and 1.3
+       1.2 and 1.3 and 76.2% for that of 1.4
 
 A later change of the RTL needs a reason from a report, a review finding or a
 failing test, and is made as an ECO on the frozen design.

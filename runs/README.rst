@@ -301,6 +301,24 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - n/a
      - 0 (main 590 rules; extra 862 rules in their own run)
      - 27.568 mW
+   * - repair-1 (1.4, transfer number passed through)
+     - *Release 1.4 repairs*
+     - GDS, flow only
+     - +0.23
+     - 0
+     - +0.16
+     - not kept
+     - 0
+     - not run
+   * - repair-2 (1.4)
+     - *Release 1.4 repairs*
+     - sign-off, recorded
+     - +0.395
+     - 0
+     - +0.168
+     - 131 edges over adjusted capacity, all with free tracks
+     - 0 (main 590 rules)
+     - 28.370 mW, over the goal
 
 The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
 the stacks-2 layouts in the outline computed from it (core 2,603.5 x
@@ -340,4 +358,6 @@ attempt at the routing margin, and the recorded sign-off run of
 in ``runs/signoff.csv``). Its overflow is that of the final global route, and
 its last column ``power_mw`` on the workload run. The record *Release 1.3
 sign-off* holds the release run of all four configurations at the release
-commit ``8537fd5``.
+commit ``8537fd5``. The record *Release 1.4 repairs* holds the repaired
+function, its layout (repair-2) and its recorded sign-off run of
+``signoff/dereverb-fix.toml``, which misses the power goal.

@@ -1,0 +1,323 @@
+=====================
+Release 1.4 repairs
+=====================
+
+Release 1.4 repairs two faults of the function of 1.1, which 1.2 and 1.3 lay
+out: the RLS update could leave P indefinite and break its bounds for legal
+input, and a frame done could clear a ``BAND_RESET`` bit that a newer request
+still needed. This record covers both faults, the tests that show them, the
+repairs, the new layout and its sign-off (*Dereverberator specification*,
+sections State bounds, Crossings and Release 1.4).
+
+State bounds
+============
+
+With ``LAMBDA`` 0x3F000000 (0.5) and ``FLOOR`` at its reset value, a hand-made
+sequence of 26 band-0 frames (full-scale, small and silent samples) followed
+by 20 frames of ordinary input drove the model of 1.1 out of its bounds. P of
+band 0 stopped being positive definite at frame 4, with a smallest eigenvalue
+of -8.1e-7 against a largest of 32. No later sample excited that direction, so
+every update scaled it by ``sinv`` = 2, and it reached -68 at frame 24. Frame
+25 has ``y`` = 0, so ``lamL`` = 2^-21, ``rex`` rounded to 0 or below and was
+clamped, ``a`` = ``lamL`` and ``k = u * 2^21``, and the update wrote
+``|P(0, 1)|`` = 3.3e9. The RTL of 1.1 follows the model word for word, and in
+the ordinary frames after it band 0 saturated. Random sequences broke a bound
+at ``lambda`` 0.9375 with ``FLOOR`` at reset and at the reset ``lambda`` with
+``FLOOR`` 2^-60, and a steady tone at the reset values made P indefinite after
+about 4,000 frames.
+
+The cause is the algorithm. In FP32 the rank-one downdate ``P - k u^H`` with
+``lamL`` far below ``rex`` removes almost all of P along x, and rounding alone
+can leave it indefinite. The floor D on the diagonal and the clamp of ``rex``
+hid the loss without preventing it. A direction that every update excites
+keeps shrinking while the others grow by ``1/lambda``, and once the condition
+number passes about 2^24 rounding breaks P whatever the margin.
+
+The repair has two parts, both in the specification, the model and the RTL:
+
+* ``m = fmax(lamL, fmul(rex, 2^-8))`` and ``a = fadd(m, rex)`` (step 9), so the
+  downdate removes at most 256/257 of P along x.
+* The off-diagonal elements are scaled by ``beta = 1 - 2^-12`` as well
+  (``sinv_beta = fmul(sinv, beta)`` once a frame, steps 12 and 13), which
+  stores ``beta M + (1 - beta) diag(M)`` and keeps the unit-diagonal form of
+  P at least 2^-12 from singular.
+
+The margin alone did not hold: the steady tone and a constant input on the
+rear pair still broke P (at frames 44 and 9 with the margin, 98 and 2
+without). The choice of ``g`` and ``beta`` and the FP32 bound behind it are
+derived in section State bounds, which also says what rests on the searches.
+The model now asserts positive definiteness on every update with a float64
+Cholesky factorization.
+
+.. list-table:: Model tests, ``python3 model/test_model.py``
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Test
+     - Model of 1.1
+     - Repaired model
+   * - ``test_wear``, the sequence above
+     - fails: P not positive definite at frame 4
+     - passes, the margin acts in 41 of 46 updates, no band-0 word saturated
+   * - ``test_random_sequences``, 4 sequences of 300 frames at each of five
+       configurations and one of 1,000 at the reset values
+     - fails: 16 of 21 sequences, the first at frame 2
+     - passes, smallest pivot ratio 3.4e-3 (34 to 44 s)
+   * - ``test_steady_excitation``
+     - fails at frames 98 and 2
+     - passes
+   * - the same three at full size (``MODEL_SEARCH=full``): 200 sequences
+       of 300 frames at ``lambda`` 0.5, 0.9375 and 0.998 with ``floor``
+       2^-60 and at 0.5 and 0.9375 at reset, 100 of 1,000 at the reset
+       values, tones of up to 9,000 frames
+     - not run
+     - pass, in 13 minutes on three processes, smallest pivot ratio 5.8e-4
+       (0.5, 2^-60)
+
+On the vectors of the earlier cases, regenerated into ``tests/cases_fix`` with
+the same inputs, the Q1.15 outputs change as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 30 24
+
+   * - Case
+     - Margin acted
+     - Words changed
+     - Largest change
+   * - ``workload``
+     - 10 of 256 updates
+     - 16 of 512
+     - 3 LSB
+   * - ``stalls``, ``framing``, ``bandreset``
+     - 0, 16 and 1 updates
+     - 2, 7 and 1
+     - 1 LSB
+   * - ``regs``, ``resets``
+     - 0 and 3 updates
+     - 0
+     - 0
+   * - ``floor``
+     - 0 of 256
+     - 94 of 512
+     - 4 LSB
+   * - ``singular`` (``lambda`` 1, ``floor`` 2^-60)
+     - 4 of 384
+     - 14 of 768
+     - 17 LSB
+   * - ``loud`` (0.95 of full scale)
+     - 24 of 512
+     - 474 of 1,024
+     - 64 LSB
+   * - ``farpair`` (0.5)
+     - 708 of 960
+     - 346 of 1,920
+     - 2,347 LSB
+   * - ``lambdastep`` (0.75, then 0.5)
+     - 214 of 1,632
+     - 1,116 of 3,264
+     - 1,694 LSB
+
+The large changes are at ``lambda`` 0.5 and 0.75, where the update of 1.1 came
+within a pivot ratio of about 4e-6 of losing positive definiteness. At 0.5 the
+rows of the active channels now also reach H at times and are held, which the
+``farpair`` case shows after the far pair returns.
+
+Band reset status
+=================
+
+Once frame t has started with a reset of band b, a second request for b waits
+in the core for frame t+1. At frame t's done the status carried the bands that
+frame t applied, and the fabric cleared every one of them, so bit b read 0
+from then on although frame t+1 still reset the band. The same cause cleared
+a request that was unsent or in an open transfer at that moment.
+
+Each status now carries the bands that the core still holds and the two-bit
+number of the last configuration transfer it has taken, and the fabric keeps
+the band bits of every transfer that no status has seen yet. A frame done
+clears only the bands that it applied and that are neither held, unsent nor
+in an unseen transfer. A first version of the repair passed the transfer
+number to the status combinationally in the cycle of a take, which the
+crossing check of the sign-off flagged as 34 unlisted crossings from the
+configuration transfer into the status transfer. The status now takes the
+registered number and held bands alone. A status loaded in the cycle of a take
+then shows the old number, and the fabric keeps the new bands as unseen.
+
+The bench plays case ``rerequest`` inside the ``bandreset`` run and writes
+each re-request at one of three moments around the done of the frame before
+(*Release 1.4 patches*, ``fix/README.rst``). Over seeds 1 to 16:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - ``bandreset`` run
+   * - 1.1 (``ID`` check set to 0x02)
+     - fails for every seed, bit 7 at count 3 or bits 20 and 21 at count 6
+   * - 1.4 without the unseen-transfer term
+     - fails for 10 seeds, seed 1 among them
+   * - 1.4 without the held term
+     - fails for 12 seeds, seed 1 among them
+   * - 1.4
+     - passes for every seed; 8,345 reads of ``BAND_RESET`` judged, none
+       wrong
+
+Layout
+======
+
+The repair reaches the datapath and adds 108 flip-flops and about 1,070 cells
+(106,776 at synthesis against 105,704 for 1.2), more than the spare islands of
+1.3 hold, so 1.4 is a new run rather than a metal-only change. ``make
+fix-finish`` synthesizes the repaired RTL with the clock gates of 1.2 (946
+gates) and lays it out as 1.3 was laid out, with the same 86 spare islands,
+in the outline read back from the 1.0 final DEF.
+
+.. list-table:: Flow figures, the flow's own extraction
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Setup (ns)
+     - Hold (ns)
+     - Final global route
+   * - repair-1, transfer number passed through
+     - +0.23 (gain path multiplier)
+     - +0.16
+     - not kept
+   * - repair-2, the layout signed off
+     - +0.58
+     - +0.16
+     - 131 gcell edges over the adjusted capacity, all with free tracks
+   * - 1.3 (release run)
+     - +0.49
+     - +0.17
+     - 154 edges
+
+repair-1 was laid out before the crossing check flagged the transfer number
+(section Band reset status). repair-2 took the final RTL and was laid out
+twice, from the 1.1 and from the 1.0 final DEF for the outline, with the same
+figures. 138,618 cells are placed without fillers (1.3: 138,145). The picture
+shows the routed 1.4 layout.
+
+.. image:: fix_routed.png
+   :width: 720
+
+.. image:: fix_congestion_final.png
+   :width: 360
+
+Sign-off
+========
+
+``signoff run signoff/dereverb-fix.toml -j 8 --record`` on the 1.4 layout at
+commit ``78a27f5`` (the documents of this record aside), against the patched
+copy of ``fix/`` and the locked limits of 1.3, ended with::
+
+    SIGNOFF FAIL dereverb-fix (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+    FAIL  goals        7 of 8 items passed
+            fail power_mw: 28.37 (at most 28)
+
+Every other check passed: lock, design, size, structure, crossings (with the
+transfer number listed as qualified), bench (12 runs, 27.6 s), coverage
+(97.71% of lines, 97.94% of branches), mutants (27 of 30, 19 of 20 in
+control), gatesim, equiv and rtl (15,759 registers' next states equal to the
+synthesized netlist), frozen (pins, pin order and outline of the 1.0 final
+DEF), placement, macros, grid, routing, antenna, power, ir, drc (590 rules, no
+marker), lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained and exceptions. The run wrote the 19 figures of ``dereverb-fix``
+into ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.4
+     - 1.3 (release run)
+   * - setup slack, func, slow corner
+     - +0.395 ns
+     - +0.405 ns
+   * - hold slack, fast corner
+     - +0.168 ns
+     - +0.171 ns
+   * - power on the workload run, typical corner
+     - 28.37 mW
+     - 27.57 mW
+   * - of it in the clock network
+     - 7.81 mW
+     - 7.10 mW
+   * - static IR drop
+     - 0.049%
+     - 0.057%
+   * - port skew
+     - 0.202 ns
+     - 0.204 ns
+   * - cells placed
+     - 138,606
+     - 138,145
+
+The power goal is missed by 0.37 mW. Per instance against the release run of
+1.3, the datapath and the registers differ by less than 0.2 mW; the rest is in
+the clock trunks. The tree builder gave ``core_clk`` 36 drive-8 trunk buffers
+where 1.3 has 10 (0.64 against 0.20 mW), and ``fabric_clk``, which gained 36
+sinks (the band bits of the unseen transfers and the transfer number), a tree
+of 162 buffers against 69. The miss stands in ``signoff/pending`` under
+``dereverb-fix:goals:power_mw``. No second layout was made to bring it back:
+the cause is the shape of the tree, which the flow does not yet steer, and a
+rerun with changed settings was not justified by anything found so far.
+
+Own checks
+==========
+
+On the 1.4 layout (``make own-checks-fix``, then ``check-grid`` and
+``check-margin`` on the sign-off's extraction, and the two failing cases):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Result
+   * - ``check-floorplan``
+     - 19 of 19; the farthest logic cell 183.1 um from an island
+   * - ``check-layout``
+     - 13 of 13; 0 router markers, 0 unrouted nets, flow slack +0.58 ns
+       setup and +0.16 ns hold
+   * - ``check-cells``
+     - APPROVED CELLS PASS on the synthesized, placed, clock-tree and final
+       layouts
+   * - ``check-scan``
+     - 16 chains, 15,758 flip-flops, 2,120 shifts; 172 spare flip-flops off
+       the chains
+   * - ``check-xprop``
+     - RTL and final netlist pass; ``ID`` reads 0xDE7B0302
+   * - ``check-antenna``
+     - 31 rules of the strict deck, 0 markers
+   * - ``equivalence``
+     - EQUIVALENT against the gated netlist and the patched RTL
+   * - ``check-views``
+     - VIEWS CHECK PASS; interfaces within 7.8 ps of flat timing
+   * - ``check-grid``, ``check-margin``
+     - 18 of 18 (Metal1 0.092 of 1.0 mA/um); 0 pins over 80% of their slew
+       or load limit
+   * - ``fix-island-off``, ``fix-sce-off``
+     - the floorplan check fails without ``spare_40`` and the shift test
+       with the ``SCE`` of ``clockgate$_100`` tied low, as they must
+   * - ``check-utilization``
+     - fails as listed: 78.7% at RTL freeze, 76.2% for this netlist
+
+CI
+==
+
+``.ci/run`` on a clean clone at commit ``1feaa20``, with an empty ``HOME`` and
+at a lower CPU priority beside the release run of 1.3, ended with
+``ci: done`` and status 0 after 1,849 s (31 minutes). It built 1.0 and 1.4
+through detailed routing and passed every own check of both, with
+``start-utilization`` failing as listed.
+
+Not run
+=======
+
+No release run of 1.4 was made. The survivors of the mutant draw and their
+reasons are listed in ``fix/README.rst``. The testbench compares the stream in
+Q1.15 and not the FP32 values inside.
