@@ -313,7 +313,9 @@ CI
 at a lower CPU priority beside the release run of 1.3, ended with
 ``ci: done`` and status 0 after 1,849 s (31 minutes). It built 1.0 and 1.4
 through detailed routing and passed every own check of both, with
-``start-utilization`` failing as listed.
+``start-utilization`` failing as listed. At commit ``9630bc3``, which adds this
+record, the same run alone on the machine ended with ``ci: done`` and status 0
+after 1,694 s (28 minutes, against an aim of 30).
 
 Not run
 =======
