@@ -318,8 +318,10 @@ set sink_buffer_option {}
 if {[info exists ::env(CTS_SINK_BUFFER)] && $::env(CTS_SINK_BUFFER) ne ""} {
   set sink_buffer_option [list -sink_clustering_buffer $::env(CTS_SINK_BUFFER)]
 }
+# Release 1.4 gives the tree a looser skew limit (CTS_MAX_SKEW, flow/fix.mk); the others keep 0.15 ns.
+set max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] && $::env(CTS_MAX_SKEW) ne "" ? $::env(CTS_MAX_SKEW) : 0.15}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
-  -max_skew 0.15 -max_sink_slew 0.25 -apply_ndr none {*}$sink_buffer_option
+  -max_skew $max_skew -max_sink_slew 0.25 -apply_ndr none {*}$sink_buffer_option
 set_dont_use $dont_use_cells
 if {[info exists ::env(SPARE_ISLANDS)]} {
   spare_gates_on $block $spare_taken $max_fanout $::env(REPORTS)/spare_clock.txt

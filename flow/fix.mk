@@ -5,6 +5,12 @@ FIX_PATCHES := eco/rtl.patch eco/tb.patch fix/rtl.patch fix/tb.patch
 FIX_RTL = $(shell cat $(FIX)/src/sources.txt)
 # the outline of 1.0, which the ECO of 1.1 and the layouts of 1.2 and 1.3 keep
 FIX_START := $(FLOW)/finish/$(TOP).def
+# The clock tree's skew limit. At the 0.15 ns of the earlier layouts the tree builder keeps 252 ps back for
+# cells and routing to add, which takes up the whole limit, and it balances the 1.4 placement as far as it can:
+# a core_clk trunk of 36 drive-8 buffers, a fabric_clk tree of 162 buffers for 339 registers, 0.6 mW more than
+# 1.3 in the trunks. From 0.25 ns on it builds one and the same tree, 0.9 mW less by the tree stage's estimate
+# (runs/repairs_14.rst, section Clock tree of 1.4).
+FIX_CTS_MAX_SKEW := 0.3
 
 .PHONY: fix-src fix-synth fix-floorplan fix-place fix-cts fix-route fix-eco fix-finish fix-gds fix-views fix-pictures \
 	fix-island-off fix-sce-off fix-clock-report
@@ -64,7 +70,7 @@ $(FIX)/place.stamp: $(FIX)/floorplan.stamp FORCE
 $(FIX)/cts.stamp: $(FIX)/place.stamp FORCE
 	$(call stage,$< $(FIX)/place/$(TOP).odb flow/cts.tcl flow/spare_clock.tcl $(SPARE_PLAN).tcl $(BACKEND_INPUTS),mkdir -p $(FIX)/cts/reports \
 	  && PLACED=$(FIX)/place/$(TOP) RESULT=$(FIX)/cts/$(TOP) REPORTS=$(FIX)/cts/reports CTS_SINK_BUFFER=$(LP_SINK_BUFFER) \
-	     SPARE_ISLANDS=$(SPARE_PLAN).tcl \
+	     CTS_MAX_SKEW=$(FIX_CTS_MAX_SKEW) SPARE_ISLANDS=$(SPARE_PLAN).tcl \
 	     $(call backend_command,flow/cts.tcl,$(FIX)/cts/cts.log))
 
 $(FIX)/route.stamp: $(FIX)/cts.stamp FORCE
