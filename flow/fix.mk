@@ -9,7 +9,7 @@ FIX_START := $(FLOW)/finish/$(TOP).def
 # cells and routing to add, which takes up the whole limit, and it balances the 1.4 placement as far as it can:
 # a core_clk trunk of 36 drive-8 buffers, a fabric_clk tree of 162 buffers for 339 registers, 0.6 mW more than
 # 1.3 in the trunks. From 0.25 ns on it builds one and the same tree, 0.9 mW less by the tree stage's estimate
-# (runs/repairs_14.rst, section Clock tree of 1.4).
+# (record Release 1.4 repairs, section Clock tree).
 FIX_CTS_MAX_SKEW := 0.3
 
 .PHONY: fix-src fix-synth fix-floorplan fix-place fix-cts fix-route fix-eco fix-finish fix-gds fix-views fix-pictures \

@@ -206,6 +206,80 @@ shows the routed 1.4 layout.
 .. image:: fix_congestion_final.png
    :width: 360
 
+Clock tree
+==========
+
+The first sign-off run of 1.4 (repair-2, section Sign-off) missed the power
+goal by 0.37 mW, and the excess lay in the clock trunks. The tree stage's log
+told why: at the skew limit of 0.15 ns, which 1.0 to 1.3 use, the tree
+builder kept 252 ps back for what cells, legalizing and routing may add, so
+the reserve took up the whole limit (its message CTS-0911, which names about
+0.31 ns as a limit that leaves room), and it balanced the 1.4 placement as
+far as it could. The final skew of the registers was 0.355 ns at the slow
+corner all the same.
+
+The tree was built again on the same placement in a scratch session with
+the stage's script and limits of 0.25, 0.3 and 0.35 ns. All three gave one
+and the same tree. Its clock power was estimated with OpenROAD's
+``report_power`` on the tree stage's database (estimated wires, typical
+Liberty), with the activity of the clock ports and of the 1,033 clock gates'
+outputs taken from the workload run of the first sign-off run: 7.30 mW
+against 8.19 mW for the tree of repair-2. The flow of 1.4 builds its tree at
+0.3 ns (``FIX_CTS_MAX_SKEW`` in ``flow/fix.mk``); 1.0 to 1.3 keep 0.15 ns, and
+``make finish`` rebuilt the 1.0 final DEF equal by content to its release's
+(``fc4717bc``) after the change of ``flow/cts.tcl``.
+
+.. list-table:: Clock trees of 1.3 and 1.4 (``make fix-clock-report``, flow
+                extraction; latency and skew over the registers)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.3 (release run)
+     - 1.4, repair-2 (limit 0.15 ns)
+     - 1.4, repair-3 (limit 0.3 ns)
+   * - ``core_clk`` buffers: drive 16 / 8 / 4 / 2
+     - 784 / 360 / 48 / 2,580
+     - 362 / 438 / 36 / 2,955
+     - 619 / 319 / 108 / 2,587
+   * - ``core_clk`` levels of buffers
+     - 14
+     - 14
+     - 12
+   * - ``core_clk`` latency, mean, slow / fast (ns)
+     - 2.134 / 0.929
+     - 2.288 / 0.990
+     - 1.980 / 0.860
+   * - ``core_clk`` skew, slow / fast (ns)
+     - 0.394 / 0.155
+     - 0.355 / 0.162
+     - 0.356 / 0.146
+   * - ``fabric_clk`` buffers: drive 16 / 8 / 4 / 2
+     - 26 / 6 / 8 / 29
+     - 32 / 18 / 33 / 79
+     - 23 / 14 / 25 / 73
+   * - ``fabric_clk`` latency, mean, slow (ns)
+     - 0.787
+     - 0.905
+     - 0.782
+   * - ``fabric_clk`` skew, slow / fast (ns)
+     - 0.082 / 0.036
+     - 0.046 / 0.027
+     - 0.088 / 0.039
+   * - tree at the tree stage: ``core_clk`` buffers, skew, wire
+     - 3,760, 176 ps, 356,848 um
+     - 3,779, 130 ps, 368,098 um
+     - 3,621, 185 ps, 347,279 um
+   * - clock gating checks, worst setup / hold slack, slow (ns)
+     - +1.36 / +0.72
+     - +1.39 / +0.75
+     - +1.15 / +0.77
+
+The looser limit gave a tree two levels shallower and 0.31 ns earlier at the
+slow corner, with the same final skew of the registers. The ``fabric_clk``
+tree, which gained 36 registers in 1.4, still has 135 buffers against 69 in
+1.3.
+
 Sign-off
 ========
 
