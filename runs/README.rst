@@ -319,6 +319,15 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - 131 edges over adjusted capacity, all with free tracks
      - 0 (main 590 rules)
      - 28.370 mW, over the goal
+   * - repair-3 (1.4, tree skew limit 0.3 ns)
+     - *Release 1.4 repairs*
+     - sign-off, recorded
+     - +0.452
+     - 0
+     - +0.163
+     - 136 edges over adjusted capacity, all with free tracks
+     - 0 (main 590 rules)
+     - 27.457 mW
 
 The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
 the stacks-2 layouts in the outline computed from it (core 2,603.5 x
@@ -359,5 +368,8 @@ in ``runs/signoff.csv``). Its overflow is that of the final global route, and
 its last column ``power_mw`` on the workload run. The record *Release 1.3
 sign-off* holds the release run of all four configurations at the release
 commit ``8537fd5``. The record *Release 1.4 repairs* holds the repaired
-function, its layout (repair-2) and its recorded sign-off run of
-``signoff/dereverb-fix.toml``, which misses the power goal.
+function, its first layout (repair-2), whose recorded sign-off run of
+``signoff/dereverb-fix.toml`` misses the power goal, and the layout signed
+off (repair-3), with its clock tree built at a skew limit of 0.3 ns, whose
+recorded run at commit ``fc36a3c`` replaced the rows of repair-2 in
+``runs/signoff.csv``.

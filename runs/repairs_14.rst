@@ -185,10 +185,15 @@ in the outline read back from the 1.0 final DEF.
      - +0.23 (gain path multiplier)
      - +0.16
      - not kept
-   * - repair-2, the layout signed off
+   * - repair-2, tree skew limit 0.15 ns, first sign-off run
      - +0.58
      - +0.16
      - 131 gcell edges over the adjusted capacity, all with free tracks
+   * - repair-3, tree skew limit 0.3 ns (section Clock tree), the layout
+       signed off
+     - +0.50
+     - +0.16
+     - 136 edges, all with free tracks
    * - 1.3 (release run)
      - +0.49
      - +0.17
@@ -197,8 +202,10 @@ in the outline read back from the 1.0 final DEF.
 repair-1 was laid out before the crossing check flagged the transfer number
 (section Band reset status). repair-2 took the final RTL and was laid out
 twice, from the 1.1 and from the 1.0 final DEF for the outline, with the same
-figures. 138,618 cells are placed without fillers (1.3: 138,145). The picture
-shows the routed 1.4 layout.
+figures. repair-3 is repair-2 with the clock tree built anew at a looser skew
+limit, from the same placement. It places 138,147 cells without fillers
+(repair-2: 138,618; 1.3: 138,145). The pictures show the routed layout of
+repair-3 and the congestion of its final global route.
 
 .. image:: fix_routed.png
    :width: 720
@@ -283,68 +290,96 @@ tree, which gained 36 registers in 1.4, still has 135 buffers against 69 in
 Sign-off
 ========
 
-``signoff run signoff/dereverb-fix.toml -j 8 --record`` on the 1.4 layout at
-commit ``78a27f5`` (the documents of this record aside), against the patched
-copy of ``fix/`` and the locked limits of 1.3, ended with::
+Three recorded runs of ``signoff run signoff/dereverb-fix.toml -j 8
+--record`` were made on 1.4, each against the patched copy of ``fix/`` and
+the locked limits of 1.3.
+
+The first, on repair-2 at commit ``78a27f5`` (the documents of this record
+aside), ended with::
 
     SIGNOFF FAIL dereverb-fix (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
     FAIL  goals        7 of 8 items passed
             fail power_mw: 28.37 (at most 28)
 
-Every other check passed: lock, design, size, structure, crossings (with the
-transfer number listed as qualified), bench (12 runs, 27.6 s), coverage
-(97.71% of lines, 97.94% of branches), mutants (27 of 30, 19 of 20 in
-control), gatesim, equiv and rtl (15,759 registers' next states equal to the
-synthesized netlist), frozen (pins, pin order and outline of the 1.0 final
-DEF), placement, macros, grid, routing, antenna, power, ir, drc (590 rules, no
-marker), lvs, corners, parasitics, slack, clocks, electrical, sdc,
-constrained and exceptions. The run wrote the 19 figures of ``dereverb-fix``
-into ``runs/signoff.csv``.
+Per instance against the release run of 1.3, the datapath and the registers
+differed by less than 0.2 mW; the rest lay in the clock trunks, which section
+Clock tree traces to the skew limit of the tree stage. The miss was listed in
+``signoff/pending`` under ``dereverb-fix:goals:power_mw``.
 
-.. list-table::
+The second, on repair-3 at commit ``c6f8105``, read 27.457 mW and passed the
+power goal, and failed only on that pending row, which no longer had a miss
+under it (``goals``: "nothing fails under the pending row
+dereverb-fix:goals:power_mw: remove the row"). Commit ``fc36a3c`` removes the
+row, and the third run, on the same layout at that commit, ended with::
+
+    PASS  power        4 of 4 items passed, 1008 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS dereverb-fix: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its ``report.json`` gives the power check's total as "27.46 mW on the run
+test=workload, mode func, corner typ_1p20V_25C".
+
+Every check passed: lock, design, size, structure, crossings (with the
+transfer number listed as qualified), bench (12 runs), coverage (97.71% of
+lines, 97.94% of branches), mutants (27 of 30, 19 of 20 in control), gatesim,
+equiv and rtl (15,759 registers' next states equal to the synthesized
+netlist), frozen (pins, pin order and outline of
+the 1.0 final DEF), placement, macros, grid, routing, antenna, power, ir, drc
+(590 rules, no marker), lvs (231,503 instances, 137,334 nets and 197 ports
+compared), corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions and goals (8 of 8). The run wrote the 19 figures of
+``dereverb-fix`` into ``runs/signoff.csv``, in place of those of the first
+run. The second and third runs gave the same figures.
+
+.. list-table:: Sign-off figures (third run on repair-3; first run on
+                repair-2; release run of 1.3)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
-     - 1.4
-     - 1.3 (release run)
+     - 1.4, repair-3
+     - 1.4, repair-2
+     - 1.3
    * - setup slack, func, slow corner
+     - +0.452 ns
      - +0.395 ns
      - +0.405 ns
    * - hold slack, fast corner
+     - +0.163 ns
      - +0.168 ns
      - +0.171 ns
    * - power on the workload run, typical corner
+     - 27.46 mW
      - 28.37 mW
      - 27.57 mW
-   * - of it in the clock network
+   * - of it in the clock network (the power check's clock group)
+     - 6.93 mW
      - 7.81 mW
      - 7.10 mW
-   * - static IR drop
+   * - static IR drop, worst rail
+     - 0.052%
      - 0.049%
      - 0.057%
-   * - port skew
+   * - port skew, ``core_clk``, func, slow corner
+     - 0.172 ns
      - 0.202 ns
      - 0.204 ns
    * - cells placed
+     - 138,147
      - 138,606
      - 138,145
 
-The power goal is missed by 0.37 mW. Per instance against the release run of
-1.3, the datapath and the registers differ by less than 0.2 mW; the rest is in
-the clock trunks. The tree builder gave ``core_clk`` 36 drive-8 trunk buffers
-where 1.3 has 10 (0.64 against 0.20 mW), and ``fabric_clk``, which gained 36
-sinks (the band bits of the unseen transfers and the transfer number), a tree
-of 162 buffers against 69. The miss stands in ``signoff/pending`` under
-``dereverb-fix:goals:power_mw``. No second layout was made to bring it back:
-the cause is the shape of the tree, which the flow does not yet steer, and a
-rerun with changed settings was not justified by anything found so far.
+The tree at 0.3 ns takes 0.91 mW off the first run's power, 0.88 mW of it in
+the clock network, and 1.4 ends 0.11 mW under 1.3. Setup gains 57 ps. Hold at
+the fast corner loses 5 ps; its worst path is now a scan path between two
+bits of the core's register of unsent bands (``bands_unsent``).
 
 Own checks
 ==========
 
-On the 1.4 layout (``make own-checks-fix``, then ``check-grid`` and
-``check-margin`` on the sign-off's extraction, and the two failing cases):
+On repair-3 (``make own-checks-fix``, then ``check-grid`` and
+``check-margin`` on the third sign-off run's extraction, the two cases that
+must fail, and ``make fix-check-check-utilization``):
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +390,7 @@ On the 1.4 layout (``make own-checks-fix``, then ``check-grid`` and
    * - ``check-floorplan``
      - 19 of 19; the farthest logic cell 183.1 um from an island
    * - ``check-layout``
-     - 13 of 13; 0 router markers, 0 unrouted nets, flow slack +0.58 ns
+     - 13 of 13; 0 router markers, 0 unrouted nets, flow slack +0.50 ns
        setup and +0.16 ns hold
    * - ``check-cells``
      - APPROVED CELLS PASS on the synthesized, placed, clock-tree and final
@@ -370,9 +405,10 @@ On the 1.4 layout (``make own-checks-fix``, then ``check-grid`` and
    * - ``equivalence``
      - EQUIVALENT against the gated netlist and the patched RTL
    * - ``check-views``
-     - VIEWS CHECK PASS; interfaces within 7.8 ps of flat timing
+     - VIEWS CHECK PASS; interfaces within 3.9 ps of flat timing, clock
+       insertion of the models within 3.5 ps of flat timing
    * - ``check-grid``, ``check-margin``
-     - 18 of 18 (Metal1 0.092 of 1.0 mA/um); 0 pins over 80% of their slew
+     - 18 of 18 (Metal1 0.110 of 1.0 mA/um); 0 pins over 80% of their slew
        or load limit
    * - ``fix-island-off``, ``fix-sce-off``
      - the floorplan check fails without ``spare_40`` and the shift test
@@ -389,7 +425,10 @@ at a lower CPU priority beside the release run of 1.3, ended with
 through detailed routing and passed every own check of both, with
 ``start-utilization`` failing as listed. At commit ``9630bc3``, which adds this
 record, the same run alone on the machine ended with ``ci: done`` and status 0
-after 1,694 s (28 minutes, against an aim of 30).
+after 1,694 s (28 minutes, against an aim of 30). At commit ``c6f8105``,
+which builds the 1.4 tree at 0.3 ns, it ended with ``ci: done`` and status 0
+after 1,777 s (30 minutes), at a lower CPU priority beside the layout build
+and the own checks of repair-3.
 
 Not run
 =======

@@ -41,21 +41,21 @@ dereverb-fix,band_lane_cycles,474
 dereverb-fix,bench_band_cycles,237
 dereverb-fix,bench_frame_cycles,8521
 dereverb-fix,bench_lanes,2
-dereverb-fix,cell_area_um2,2.17871e+06
+dereverb-fix,cell_area_um2,2.17778e+06
 dereverb-fix,core_area_um2,4.81961e+06
 dereverb-fix,die_area_um2,4.99213e+06
 dereverb-fix,die_aspect,1.41445
 dereverb-fix,excepted_endpoints,521
 dereverb-fix,exceptions,17
 dereverb-fix,frame_lane_cycles,17042
-dereverb-fix,hold_slack_ns,0.167556
+dereverb-fix,hold_slack_ns,0.163138
 dereverb-fix,max_delays_ns,28.6458
 dereverb-fix,period_ns,7.8125
-dereverb-fix,power_mw,28.3699
-dereverb-fix,setup_slack_ns,0.394587
+dereverb-fix,power_mw,27.4574
+dereverb-fix,setup_slack_ns,0.452451
 dereverb-fix,synth_cells,106776
 dereverb-fix,timed_endpoints,71339
-dereverb-fix,wire_length_um,8.64145e+06
+dereverb-fix,wire_length_um,8.57064e+06
 dereverb-lp,band_lane_cycles,474
 dereverb-lp,bench_band_cycles,237
 dereverb-lp,bench_frame_cycles,8521
