@@ -42,12 +42,13 @@ repairs*). ``ID`` reads 0xDE7B0302.
 Sign-off of 1.4
 ---------------
 
-``signoff run signoff/dereverb-fix.toml --record`` at commit ``78a27f5`` gave
-``SIGNOFF FAIL dereverb-fix: 29 passed; failed: goals``: ``power_mw`` is
-28.37 against at most 28.0 (1.3: 27.57), with setup slack +0.395 ns and hold
-slack +0.168 ns. The 0.8 mW over 1.3 lie mostly in the clock trunks, which the
-tree builder made larger (record *Release 1.4 repairs*). Every other check and
-every own check of the 1.4 layout passed. Release 1.3 stays the current
+``signoff run signoff/dereverb-fix.toml --record`` at commit ``fc36a3c`` gave
+``SIGNOFF PASS`` for ``dereverb-fix``, 30 checks passed: ``power_mw`` 27.46
+against at most 28.0 (1.3: 27.57), setup slack +0.452 ns and hold slack
++0.163 ns. The clock tree of 1.4 is built at a skew limit of 0.3 ns, where
+1.0 to 1.3 use 0.15 ns (record *Release 1.4 repairs*, section Clock tree).
+Every own check of the 1.4 layout passed. No release run of all five
+configurations was made for 1.4, so release 1.3 stays the current
 release.
 
 Changes seen at integration
@@ -66,8 +67,8 @@ Open in 1.4
 * Positive definiteness of P in the directions other than the current input
   vector rests on the model's searches, not on a proof (*Dereverberator
   specification*, section State bounds).
-* The power goal: 28.37 mW against 28.0 (``signoff/pending``).
-* The routing margin: 131 gcell edges over the adjusted capacity in the final
+* No release run of 1.4.
+* The routing margin: 136 gcell edges over the adjusted capacity in the final
   global route, all with free tracks (1.3: 154).
 * The starting utilization, 76.2% for the netlist of 1.4 in the outline
   frozen at 78.7% (``signoff/pending``).
