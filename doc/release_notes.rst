@@ -47,9 +47,9 @@ Sign-off of 1.4
 against at most 28.0 (1.3: 27.57), setup slack +0.452 ns and hold slack
 +0.163 ns. The clock tree of 1.4 is built at a skew limit of 0.3 ns, where
 1.0 to 1.3 use 0.15 ns (record *Release 1.4 repairs*, section Clock tree).
-Every own check of the 1.4 layout passed. No release run of all five
-configurations was made for 1.4, so release 1.3 stays the current
-release.
+Every own check of the 1.4 layout passed. The release run at commit
+``f651c69`` signed off the five layouts of 1.0 to 1.4 with the release bars
+(record *Release 1.4 sign-off*). Release 1.4 is the current release.
 
 Changes seen at integration
 ---------------------------
@@ -67,7 +67,6 @@ Open in 1.4
 * Positive definiteness of P in the directions other than the current input
   vector rests on the model's searches, not on a proof (*Dereverberator
   specification*, section State bounds).
-* No release run of 1.4.
 * The routing margin: 136 gcell edges over the adjusted capacity in the final
   global route, all with free tracks (1.3: 154).
 * The starting utilization, 76.2% for the netlist of 1.4 in the outline
@@ -81,9 +80,9 @@ same die, core, rows, pins, pin order, memory places and grid, with 86
 islands of spare cells in its base layers, so that a later fix of a gate or
 two can be made in the metal layers alone (*Dereverberator specification*,
 section Release 1.3; record *Spare cells*). The RTL, registers, ``ID``
-(0xDE7B0202) and function are those of 1.1 and 1.2. Release 1.3 is the
-current release, signed off by its release run at commit ``8537fd5`` (record
-*Release 1.3 sign-off*).
+(0xDE7B0202) and function are those of 1.1 and 1.2. Release 1.3 is signed
+off by its release run at commit ``8537fd5`` (record *Release 1.3
+sign-off*); release 1.4 replaces it as the current release.
 
 .. list-table::
    :header-rows: 1

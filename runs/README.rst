@@ -328,6 +328,15 @@ of tracks. Area is the placed standard-cell utilization beside the macros.
      - 136 edges over adjusted capacity, all with free tracks
      - 0 (main 590 rules)
      - 27.457 mW
+   * - release 1.4
+     - *Release 1.4 sign-off*
+     - sign-off
+     - +0.452
+     - 0
+     - +0.163
+     - n/a
+     - 0 (main 590 rules)
+     - 27.457 mW
 
 The runs up to stacks-2 sign-off were made on the RTL before the freeze, and
 the stacks-2 layouts in the outline computed from it (core 2,603.5 x
@@ -372,4 +381,5 @@ function, its first layout (repair-2), whose recorded sign-off run of
 ``signoff/dereverb-fix.toml`` misses the power goal, and the layout signed
 off (repair-3), with its clock tree built at a skew limit of 0.3 ns, whose
 recorded run at commit ``fc36a3c`` replaced the rows of repair-2 in
-``runs/signoff.csv``.
+``runs/signoff.csv``. The record *Release 1.4 sign-off* holds the release
+run of all five configurations at the release commit ``f651c69``.

@@ -433,6 +433,6 @@ and the own checks of repair-3.
 Not run
 =======
 
-No release run of 1.4 was made. The survivors of the mutant draw and their
+The release run of 1.4 is in the record *Release 1.4 sign-off*. The survivors of the mutant draw and their
 reasons are listed in ``fix/README.rst``. The testbench compares the stream in
 Q1.15 and not the FP32 values inside.
