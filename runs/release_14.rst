@@ -36,7 +36,8 @@ recorded runs (SHA-256 prefixes)::
 The record check of each configuration passed 21 of 21 items against its row
 set in ``runs/signoff.csv``. The commits between the recorded run of 1.4
 (``fc36a3c``) and the release commit change no input of the layouts: they
-hold documents and the pictures of the layout.
+hold documents, the figures of that run in ``runs/signoff.csv`` and the pictures
+of the layout.
 
 Sign-off of 1.4
 ===============
