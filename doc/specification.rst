@@ -371,10 +371,15 @@ band b share a slot with ``P x`` and the error sums of band b+1, so the outputs
 of band b leave during band b+1.
 
 The budgets scale with the lane count: 630 / LANES cycles a band, and
-21,000 / LANES but at most 10,000 cycles from the last input beat of a frame to
-its last output beat. At two lanes that is 315 cycles a band and 10,000 a frame.
-A frame takes 33 slots (the last holds the last band's update alone), and the
-testbench's workload run measures 237 cycles a band and 8,521 a frame. Both are a small part of the 64,000-cycle hop, so the
+21,000 / LANES but at most 10,000 cycles a frame, counted as the
+``frame_cycles`` figure of section Verification is, from the later of the
+frame's last input beat and the last output beat of the frame before, to the
+frame's last output beat. At two lanes that is 315 cycles a band and 10,000 a
+frame. A frame takes 33 slots (the last holds the last band's update alone),
+and the testbench's workload run measures 237 cycles a band and 8,521 a frame.
+The workload run counts the frame figure from the frame's last input beat
+alone, which is never less than the count defined here, so the figure also
+meets the bound. Both figures are a small part of the 64,000-cycle hop, so the
 lanes, crossbar and P and G banks are clock-gated between frames.
 
 The schedule stops only at a band boundary. A band starts only when the output
